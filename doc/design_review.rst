@@ -1,0 +1,147 @@
+===========================
+Atikokan-CAT Design Review
+===========================
+
+1 Findings
+==========
+
+The specification was reviewed before design work by reviewers who had only the
+requirements and the specification. They worked concrete cases through it and
+reported only faults that they could show, and the specification was then fixed.
+Rows R2-1 to R2-4 come from a second review of the revised specification. The
+findings, their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The kit's macro model ORs each write into the old word. A roam from tunnel
+       5 to tunnel 2 reads back tunnel 7, a delete cannot clear the role, and the
+       clear after reset changes nothing. In a four-state run the table stays X.
+     - medium
+     - The project's own overwriting models of both macros are used in every
+       simulation and named as the macro models for sign-off.
+     - bench runs test=smoke and test=roam_burst, four-state reset simulation
+       (Icarus)
+   * - DR-2
+     - A re-role or age must rewrite the whole entry, but only the hit and empty
+       flags reached the engine at E5. Taking the entry from the E6 select moves
+       the commit to E7, and the lookup captured at s + 1 leaves with the old
+       tunnel.
+     - medium
+     - Each channel passes on the selected way's data bits with its flags. The
+       window holds the 120 data bits, and the check bits are encoded on the
+       write path.
+     - bench run test=roam_burst, setup timing of E5 to E6 at sign-off
+   * - DR-3
+     - An injected flip applied to the committed word is forwarded uncorrected.
+       Lookups before the write leave with the flipped tunnel and no error
+       counted, and lookups after it with the corrected one.
+     - low
+     - The flip is applied only to the encoded word on the write path, and the
+       window keeps the clean word.
+     - bench run test=ecc
+   * - DR-4
+     - ``axi_clk`` rises on every other ``clk`` edge in a phase not fixed after
+       reset. A strobe held for one ``axi_clk`` cycle is seen twice by the core,
+       and a one-cycle core pulse can be missed, so BVALID or RVALID never rises.
+     - high
+     - Every crossing event is a level toggle compared with a registered copy.
+       Each reset is held long enough for both clocks to see it (the integration
+       notes, section 3).
+     - bench run test=axi_regs, phase odd and phase even
+   * - DR-5
+     - Clock gates open only on activity. A core reset with committed window
+       entries never reaches their valid bits, so stale words are forwarded after
+       the clear. Counters do not restart, and an armed injection survives an AXI
+       reset.
+     - high
+     - Every gate enable includes the reset of its domain.
+     - bench runs test=core_reset and test=axi_reset
+   * - DR-6
+     - A command that changes nothing reserves a window entry and never releases
+       it. After ``WINDOW_DEPTH`` such commands ``cmd_ready`` stays low until
+       reset.
+     - high
+     - An entry with nothing to commit is released at the commit edge.
+     - bench run test=fail_cmds
+   * - DR-7
+     - ``cmd_ready`` is registered, so a command transfers at the edge where the
+       reset is first sampled, into logic being reset. Gating ``cmd_ready`` with
+       ``rst_n`` leaves 20 ps. The AXI ready outputs behave alike at an AXI reset.
+     - medium
+     - The command logic is reset from ``rst_n`` registered once and ``cmd_ready``
+       from the pin, so such a command is lost like any unwritten update. The AXI
+       ready outputs are ANDed with ``s_axi_aresetn``.
+     - bench runs test=core_reset and test=axi_reset
+   * - DR-8
+     - A 14 um channel has 840 um2 of rows for 480 to 530 um2 of cells, which is
+       64 to 80% after repair and 117% beside the read pins. 55 bits per channel
+       are too few.
+     - medium
+     - Channels are 18 um wide, the row is flush with the west core edge, and the
+       compare may sit just above the channel. Each region stays below 60%.
+     - ``tests/check_floorplan.py`` in CI, ``runs/placement-first.rst``
+   * - DR-9
+     - The size was compared on mixed bases. The required 50,000 cells are counted
+       as placed, which adds hold, tree and repair buffers to the mapped count, and
+       utilization counts taps.
+     - low
+     - Size is counted as placed cells, utilization as cells, taps and macros at
+       floorplan. ``WINDOW_DEPTH`` is set from the first synthesis and placement.
+     - ``runs/placement-first.rst``
+   * - DR-10
+     - The kit's Liberty already gives each macro about 2.8 mW, and sign-off adds
+       any stated macro power to it, so each macro would be counted twice.
+     - low
+     - No macro power is stated. A project script confirms that each macro's
+       power in the IR run is at least the required figure.
+     - power and IR check of ``make signoff``, macro power script
+   * - R2-1
+     - A reset of one domain alone clears only its own side of a toggle crossing,
+       and the other side then sees a false event (an indirect request, a clear or
+       an injection that nobody made).
+     - high
+     - Either reset clears every toggle and copy on both sides. An access running
+       in the core after an AXI reset finishes without signalling completion.
+     - bench runs test=core_reset and test=axi_reset
+   * - R2-2
+     - Aging an uncorrectable entry re-encodes its damaged data, so the entry
+       decodes clean afterwards with a wrong field and the error is hidden.
+     - medium
+     - An uncorrectable way never hits, an age command leaves it, and a clear
+       location writes an empty word without forwarding.
+     - bench run test=ecc
+   * - R2-3
+     - Only the non-key bits leave a channel, so the engine cannot rewrite the key
+       of an aged entry and an indirect read cannot return it.
+     - medium
+     - The addressed way's full word leaves each channel for engine and AXI reads.
+       The flop budget grows by about 240.
+     - bench runs test=ecc and test=axi_regs
+   * - R2-4
+     - A tunnel write accepted during the clear after reset is overwritten by the
+       clear and lost after its OKAY response.
+     - medium
+     - Indirect accesses wait until the clear has ended.
+     - bench runs test=core_reset and test=seed_clear
+
+2 Areas found sound
+===================
+
+The review also worked through the following and found them sound: a plain hit and
+miss through all ten registers, the effect point, commit, write and retirement for
+lookups captured before, in and after an update, newest-match forwarding for a
+delete followed by an insert, the same-row rule, the throughput and window depth,
+the macro pin bands and orientations, the pin counts per edge, the per-stage timing
+at SS, SRAM hold at FF, the 1 ns crossing between the clocks, static IR drop, the
+scan chain lengths and the SLVT allowance.
+
+*Rows for the findings of the protocol models (the specification, section 13) are
+to be added from their runs.*

@@ -1,0 +1,446 @@
+====================================
+Atikokan-CAT Interface Specification
+====================================
+
+1 Ports
+=======
+
+``atikokan_cat`` has four interfaces. Lookups enter on the west edge and results
+leave on the east edge, both on ``clk``. The command stream on ``clk`` and the
+AXI4-Lite slave on ``axi_clk`` sit on the north edge. The field layouts of the
+descriptor, result, command and table entry are given in the specification,
+section 3.
+
+The ports are listed below. A budget is the external delay in ps against the named
+clock in mode func, with a minimum of 0 on every port. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. In mode shift every port has
+2,000 ps in each direction.
+
+=====================  =====  =====  ===========  ===========  =======================
+Port                   Dir    Width  Clock        Budget (ps)  Edge
+=====================  =====  =====  ===========  ===========  =======================
+``clk``                in     1                                north, centre
+``axi_clk``            in     1                                north, centre
+``rst_n``              in     1      clk          in 400       north, centre
+``s_axi_aresetn``      in     1      axi_clk      in 800       north, centre
+``scan_en``            in     1                   held         north, centre
+``lkup_valid``         in     1      clk          in 400       west
+``lkup_desc``          in     96     clk          in 400       west
+``scan_in``            in     8      chain        in 400       west, above macro row
+``res_valid``          out    1      clk          out 450      east
+``res_data``           out    112    clk          out 450      east
+``scan_out``           out    8      chain        out 450      east, beside outputs
+``cmd_valid``          in     1      clk          in 550       north, west half
+``cmd_data``           in     144    clk          in 550       north, west half
+``cmd_ready``          out    1      clk          out 550      north, west half
+``s_axi_awvalid``      in     1      axi_clk      in 800       north, east half
+``s_axi_awready``      out    1      axi_clk      out 800      north, east half
+``s_axi_awaddr``       in     12     axi_clk      in 800       north, east half
+``s_axi_awprot``       in     3      axi_clk      in 800       north, east half
+``s_axi_wvalid``       in     1      axi_clk      in 800       north, east half
+``s_axi_wready``       out    1      axi_clk      out 800      north, east half
+``s_axi_wdata``        in     32     axi_clk      in 800       north, east half
+``s_axi_wstrb``        in     4      axi_clk      in 800       north, east half
+``s_axi_bvalid``       out    1      axi_clk      out 800      north, east half
+``s_axi_bready``       in     1      axi_clk      in 800       north, east half
+``s_axi_bresp``        out    2      axi_clk      out 800      north, east half
+``s_axi_arvalid``      in     1      axi_clk      in 800       north, east half
+``s_axi_arready``      out    1      axi_clk      out 800      north, east half
+``s_axi_araddr``       in     12     axi_clk      in 800       north, east half
+``s_axi_arprot``       in     3      axi_clk      in 800       north, east half
+``s_axi_rvalid``       out    1      axi_clk      out 800      north, east half
+``s_axi_rready``       in     1      axi_clk      in 800       north, east half
+``s_axi_rdata``        out    32     axi_clk      out 800      north, east half
+``s_axi_rresp``        out    2      axi_clk      out 800      north, east half
+=====================  =====  =====  ===========  ===========  =======================
+
+``scan_en`` is held at 0 in func and at 1 in shift. ``scan_in`` is read only by
+the scan chains and ``scan_out`` is driven only by them. Bit 7 of each belongs to
+the ``axi_clk`` chain and is timed on ``axi_clk``, and bits 0 to 6 on ``clk``.
+
+2 Lookup and result
+===================
+
+The block samples ``lkup_valid`` and ``lkup_desc`` at each ``clk`` edge. A lookup
+is captured at edge e when ``lkup_valid`` and ``rst_n`` are both sampled 1 there.
+There is no ready signal, and lookups are never stalled.
+
+For a lookup captured at e, ``res_valid`` is 1 after edge e + 10 with its result on
+``res_data``, unless ``rst_n`` is sampled 0 at an edge from e + 1 to e + 10, in
+which case the lookup is dropped. No result appears without a capture, and
+``res_data`` is 0 while ``res_valid`` is 0.
+
+A result reflects each command whose read slot s is at most e - 1 and no command
+whose read slot is e + 1 or later (the specification, section 4.4). Its tunnel
+descriptor is the one held at the lookup's tunnel read, at edge e + 7. Lookups
+captured during a table clear are misses (the specification, section 7).
+
+A slot whose capture edge has ``lkup_valid`` low is idle, unless a table clear is
+running (the specification, section 4.3). Commands and indirect table reads run
+only in idle slots, and indirect tunnel accesses only in cycles whose tunnel stage
+carries no lookup. While a lookup is captured in each cycle they wait.
+
+3 Command
+=========
+
+A command transfers at a ``clk`` edge where ``cmd_valid`` and ``cmd_ready`` are both
+sampled 1. ``cmd_valid`` may be raised or dropped in any cycle, and only transfers
+have an effect.
+
+``cmd_ready`` is a register. After edge e it is 1 exactly when all of the following
+hold:
+
+* ``rst_n`` was sampled 1 at e,
+* no table clear is running or requested, the one after a core reset included,
+* fewer than ``WINDOW_DEPTH`` window entries are reserved after e, counting the
+  reservation of a transfer at e and the releases at e.
+
+Each accepted command is read in an idle slot s and completes at its commit edge
+s + 6, unless a core reset comes first. At that edge ``CMD_STATUS`` takes its sequence number and outcome, and one of
+the command counters counts it. Commands complete in acceptance order. The read
+slot of each command follows from the slot arbitration in the specification,
+section 4.3.
+
+4 AXI4-Lite registers
+=====================
+
+4.1 Access rules
+----------------
+
+The slave has a 12-bit byte address and 32-bit data. Registers are word aligned,
+and address bits [1:0] are ignored. ``awprot`` and ``arprot`` are accepted and
+ignored. A write changes only the byte lanes whose strobe is set, and a write that
+requests an action acts only if the lane holding the action bit is written. The
+responses are listed below.
+
+=================================================  ============================
+Access                                             Response
+=================================================  ============================
+read or write of a mapped register                 OKAY, except as in section 6
+read of an unmapped address                        data 0, SLVERR
+write to an unmapped address                       ignored, SLVERR
+write to a read-only register                      ignored, OKAY
+read of a write-only register                      data 0, OKAY
+=================================================  ============================
+
+While an ``IND_CTRL`` write is outstanding (its B response not yet given),
+``awready`` and ``wready`` stay low and further writes wait. Reads go on.
+``awready``, ``wready`` and ``arready`` are ANDed with ``s_axi_aresetn`` at the
+output, and ``bvalid`` and ``rvalid`` are low while the AXI side is in reset.
+
+4.2 Register map
+----------------
+
+The registers are listed below. The AXI reset returns the AXI registers to their
+reset values, and the core reset clears ``CMD_STATUS`` and the counters.
+
+=============  =====================  ======  ============  ===================================
+Address        Name                   Access  Reset         Content
+=============  =====================  ======  ============  ===================================
+0x000          ``ID``                 RO      0x43415401    block identifier
+0x004          ``CONTROL``            WO                    clear requests
+0x008          ``STATUS``             RO                    core state
+0x010          ``SEED0``              RW      0x5A          bank-0 seed for the next clear
+0x014          ``SEED1``              RW      0xA5          bank-1 seed for the next clear
+0x018          ``ACTIVE_SEEDS``       RO                    seeds in use
+0x020          ``INJECT``             RW      0             error injection
+0x030          ``CMD_STATUS``         RO      0             last completed command
+0x040          ``IND_ADDR``           RW      0             indirect address
+0x044          ``IND_CTRL``           WO                    starts an indirect access
+0x048          ``IND_STATUS``         RO      0             errors of the last table read
+0x050          ``IND_DATA0``          RW      0             indirect data, bits [31:0]
+0x054          ``IND_DATA1``          RW      0             indirect data, bits [63:32]
+0x058          ``IND_DATA2``          RW      0             indirect data, bits [95:64]
+0x05C          ``IND_DATA3``          RW      0             indirect data, bits [127:96]
+0x100..0x118   ``CNT_*``              RO      0             counters (section 5)
+=============  =====================  ======  ============  ===================================
+
+4.3 Register fields
+-------------------
+
+The fields are listed below. Bits not listed read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Register
+     - Bits
+     - Field and behaviour
+   * - ``CONTROL``
+     - [0]
+     - Writing 1 requests a table clear of the client table (the specification,
+       section 7). ``cmd_ready`` falls, accepted commands drain, the seeds are
+       copied and the 256-cycle clear runs.
+   * - ``CONTROL``
+     - [1]
+     - Writing 1 clears the seven counters.
+   * - ``STATUS``
+     - [0]
+     - A table clear is running or requested, including the clear after a core
+       reset.
+   * - ``STATUS``
+     - [1]
+     - The core is in reset.
+   * - ``STATUS``
+     - [2]
+     - An indirect access is outstanding, from its ``IND_CTRL`` write until its B
+       response.
+   * - ``STATUS``
+     - [3]
+     - An error injection is armed (same flag as ``INJECT[31]``).
+   * - ``SEED0``, ``SEED1``
+     - [7:0]
+     - Seed of the bank-0 or bank-1 hash, copied into the core at the start of
+       every table clear.
+   * - ``ACTIVE_SEEDS``
+     - [7:0], [15:8]
+     - Bank-0 and bank-1 seeds in use by the core. After a core reset they are
+       valid from the start of the clear that follows it.
+   * - ``INJECT``
+     - [6:0]
+     - Bit A, a position in the stored word (0 to 127, bit 127 is the parity).
+   * - ``INJECT``
+     - [14:8]
+     - Bit B.
+   * - ``INJECT``
+     - [16]
+     - Flip bit B as well as bit A.
+   * - ``INJECT``
+     - [31]
+     - Writing 1 arms the injection. Reads return the core's armed flag.
+   * - ``CMD_STATUS``
+     - [9:0]
+     - Sequence number of the last completed command.
+   * - ``CMD_STATUS``
+     - [15:12]
+     - Its outcome code (the specification, section 5).
+   * - ``CMD_STATUS``
+     - [31]
+     - A command has completed since the last core reset.
+   * - ``IND_ADDR``
+     - [7:0]
+     - Row of a table access, or tunnel index.
+   * - ``IND_ADDR``
+     - [8]
+     - Bank of a table access.
+   * - ``IND_ADDR``
+     - [10:9]
+     - Way of a table access.
+   * - ``IND_CTRL``
+     - [0]
+     - 0 read, 1 write. A write with ``wstrb[0]`` set starts an access, and its B
+       response is given when the access ends (section 6).
+   * - ``IND_CTRL``
+     - [1]
+     - 0 client table, 1 tunnel table.
+   * - ``IND_STATUS``
+     - [0]
+     - The last table read found an uncorrectable word.
+   * - ``IND_STATUS``
+     - [1]
+     - The last table read found and corrected a single error.
+   * - ``IND_DATA0`` .. ``IND_DATA3``
+     - [31:0]
+     - Table read result, or tunnel descriptor to write and tunnel read result
+       (section 6).
+
+5 Counters
+==========
+
+The seven counters are listed below. They are 32 bits wide, wrap, run on ``clk``,
+and restart from 0 at a core reset or a counter clear.
+
+=========  ==========================  ==================================================================
+Address    Name                        Counts
+=========  ==========================  ==================================================================
+0x100      ``CNT_LOOKUPS``             lookups captured, those during a table clear included
+0x104      ``CNT_HITS``                results with the hit flag
+0x108      ``CNT_MISSES``              results without the hit flag
+0x10C      ``CNT_CORRECTED``           read slots (lookup, engine, indirect) with a corrected word
+0x110      ``CNT_UNCORRECTABLE``       read slots with an uncorrectable word
+0x114      ``CNT_CMD_APPLIED``         commands that changed an entry (outcomes 0 to 6)
+0x118      ``CNT_CMD_UNCHANGED``       commands that changed nothing (outcomes 8 to 11)
+=========  ==========================  ==================================================================
+
+An event is counted when its result is produced. A lookup counts at its result edge
+(e + 10), together with its error flags. An engine read counts at the command's
+commit, and an indirect read when it completes. ``CNT_HITS`` plus ``CNT_MISSES``
+equals ``CNT_LOOKUPS`` whenever no lookup is in flight. A lookup dropped by a core
+reset is not counted, and the counters restart anyway. A read whose AR transfer
+follows the B response of a counter-clearing write returns a count that starts from
+the clear. The counters are read one at a time, and two reads can straddle an
+event.
+
+6 Indirect access
+=================
+
+Software sets ``IND_ADDR`` (and ``IND_DATA1:IND_DATA0`` for a tunnel write) and then
+writes ``IND_CTRL``. The access ends with the B response of that write, which is
+OKAY or SLVERR. The kinds of access are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Access
+     - Behaviour
+     - Result
+   * - table read
+     - Reads the named way, bank and row in an idle slot, subject to the row rule
+       of the specification, section 4.3. The window is not consulted.
+     - Corrected data [119:0] in ``IND_DATA0`` .. ``IND_DATA3[23:0]``, stored check
+       byte ``{p, c[6:0]}`` in ``IND_DATA3[31:24]``, flags in ``IND_STATUS``
+   * - table write
+     - Refused, because entries change only through commands. No request reaches
+       the core.
+     - SLVERR
+   * - tunnel read
+     - Reads tunnel ``IND_ADDR[7:0]`` in the first cycle whose tunnel stage carries
+       no lookup.
+     - Descriptor in ``IND_DATA1:IND_DATA0``. ``IND_DATA2``, ``IND_DATA3`` and
+       ``IND_STATUS`` are unchanged.
+   * - tunnel write
+     - Writes ``IND_DATA1:IND_DATA0`` to tunnel ``IND_ADDR[7:0]`` in the first
+       cycle whose tunnel stage carries no lookup.
+     - OKAY
+
+For an uncorrectable word a table read returns the data bits as read. Bank and way
+are ignored for tunnel accesses. An access requested while a table clear is running
+waits until the clear has ended. An access that is started while the core is in
+reset, or that a core reset meets, ends with SLVERR and has no further effect on the
+AXI side.
+
+7 Error injection
+=================
+
+``INJECT`` is written with bit A, bit B and the double flag, with bit 31 set to arm
+it. The next word that a command writes to a way macro has stored-word bit A
+flipped after encoding, and bit B as well when ``INJECT[16]`` is set, and the
+injection disarms at that write. ``INJECT[31]`` and ``STATUS[3]`` read 1 while it
+is armed. With ``INJECT[16]`` set, bits A and B must differ. ``INJECT`` must not be
+written while it is armed.
+
+The writes of a table clear are not flipped and leave the injection armed. A core
+reset or an AXI reset disarms it. Lookups captured between the command's effect
+point and its write are forwarded the clean entry. After the write, each lookup or
+indirect read of that bank and row reports the error. A single error is corrected
+and the entry still hits. A double error makes the way uncorrectable, and it does
+not hit again until a clear location or a table clear rewrites it (the
+specification, section 6).
+
+8 Resets at the ports
+=====================
+
+A reset is first sampled low at edge A and first sampled high again at edge R. The
+behaviour of each port at those edges under a core reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Port
+     - At A and while ``rst_n`` is low
+     - At R and after
+   * - lookup
+     - Nothing is captured. Lookups captured before A and not yet answered are
+       dropped.
+     - A lookup at R is captured and answered at R + 10. All lookups until the
+       clear has ended are misses with both error flags 0.
+   * - result
+     - ``res_valid`` is 0 after A.
+     - Results follow their captures.
+   * - command
+     - A command that transfers at A (``cmd_ready`` still 1) is lost.
+     - ``cmd_ready`` stays 0 until the clear after release has ended, at least
+       256 cycles.
+   * - AXI4-Lite
+     - Register accesses go on. ``CMD_STATUS`` and the counters read 0. An indirect
+       access outstanding at A, or started while the core is in reset, ends with
+       SLVERR.
+     - An indirect access accepted at the first ``axi_clk`` edge at or after R
+       either ends with SLVERR or runs after the clear. One accepted later runs
+       after the clear.
+
+The behaviour under an AXI reset is listed below. The lookup, result and command
+ports are not affected by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Port
+     - At A and while ``s_axi_aresetn`` is low
+     - At R and after
+   * - AXI4-Lite
+     - No transfer is accepted. Responses not yet given are dropped, and the
+       registers return to their reset values. An indirect access in flight
+       completes in the core (a tunnel write is written) without a response.
+     - A request held valid from R is accepted at R or later and answered
+       normally.
+   * - core
+     - The armed injection is disarmed. The table, active seeds, counters and
+       ``CMD_STATUS`` are kept.
+     - No crossing event results from the reset.
+
+9 Requests that meet
+====================
+
+The outcome where two requests meet on one address or resource is listed below.
+Where the order is free, either outcome given is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Lookup and update of one key
+     - Decided by the capture slot against the effect point. A lookup captured at
+       s - 1 or earlier sees the old entry, one captured at s + 1 or later sees the
+       new one, from the window or from memory.
+   * - Two updates of one row
+     - The second update is read no earlier than the slot after the first one's
+       write slot, or slot s + 6 of the first if that one changes nothing. The
+       second is decided on the result of the first. Two updates of one key
+       always share their rows.
+   * - Indirect table read and update of that row
+     - The read is held back by the row rule. It returns the entry as of its read
+       slot, which includes each update read before it and none read after it.
+       In one slot an indirect read takes priority over an engine read.
+   * - Tunnel write and lookup of that tunnel
+     - The write takes the tunnel stage of a slot in which no lookup was captured,
+       so no lookup meets it at that stage. Lookups whose tunnel read comes after
+       the write see the new descriptor, and earlier ones the old descriptor.
+   * - Command or AXI access at the first edge of a reset or the first edge after
+       it
+     - As given per port in section 8.
+   * - Table clear request and commands in flight
+     - Commands accepted before ``cmd_ready`` falls complete, are reported and
+       counted, and are then erased by the clear. Later commands wait for
+       ``cmd_ready``. A lookup captured between the ``CONTROL`` write and the
+       clear's first row is answered from the table or as a miss (order free).
+       Lookups captured during the clear are misses, and those captured after
+       ``cmd_ready`` rises see the cleared table.
+   * - Table clear request and an indirect access
+     - An access requested during a clear waits until the clear has ended, so a
+       tunnel write answered OKAY after a core reset is not erased by the clear
+       that follows the reset. A requested clear leaves the tunnel table as it
+       is.
+   * - Second clear request while ``STATUS[0]`` reads 1
+     - One or two clears run (order free).
+   * - Seed write and table clear
+     - A seed write answered before the ``CONTROL`` write is used by that clear.
+       A seed written while a clear runs takes effect at the next clear.
+   * - Counter clear and an increment in the same cycle
+     - The clear wins and that increment is lost. Counting resumes at the next
+       event.
+   * - AXI write while an ``IND_CTRL`` write is outstanding
+     - The write is not accepted until the B response of the first has been given,
+       and then runs. A second ``IND_CTRL`` write then starts a new access. Reads
+       are accepted meanwhile.
+   * - AXI read and write of one register in the same cycle
+     - The read returns the old or the new value (order free).
+   * - Clear or counter-clear request in the last ``axi_clk`` cycle before an AXI
+       reset
+     - Carried out once or not at all.

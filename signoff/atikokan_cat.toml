@@ -1,0 +1,48 @@
+# ============================================================================
+# atikokan_cat.toml    Sign-off configuration of the flat block
+# ============================================================================
+
+include  = "signoff/atikokan_cat.limits.toml"
+design   = "design.json"
+patience = 4
+
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/atikokan_cat/base/1_synth.v"
+odb   = "build/flow/results/asap7/atikokan_cat/base/6_final.odb"
+gds   = "build/flow/results/asap7/atikokan_cat/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement; functional mode holds scan_en low"
