@@ -216,6 +216,7 @@ module cat_update_engine #(
     ) u_window (
         .clk                (clk),
         .scan_en            (scan_en),
+        .rst_n              (rst_n),
         .core_reset         (core_reset),
         .allocate           (accept),
         .allocate_index     (allocate_index),

@@ -8,6 +8,7 @@ module cat_window #(
 ) (
     input  logic                   clk,
     input  logic                   scan_en,
+    input  logic                   rst_n,
     input  logic                   core_reset,
 
     // Reservation at acceptance
@@ -491,16 +492,19 @@ module cat_window #(
     // Checks
     // ----------------------------------------------------------------------------
 
+    // The pin keeps the checks off until the registered reset has acted, so a
+    // simulation from a random start does not fire them at the first edge.
+
     // A lookup is never forwarded from an entry that has been released.
     for (genvar i = 0; i < DEPTH; i++) begin : g_check
-        assert property (@(posedge clk) disable iff (core_reset)
+        assert property (@(posedge clk) disable iff (core_reset || !rst_n)
             !(lookup_e5 && match_e5[i]) || (state[i] != FREE));
     end
 
-    assert property (@(posedge clk) disable iff (core_reset)
+    assert property (@(posedge clk) disable iff (core_reset || !rst_n)
         !allocate || (|is_free));
 
-    assert property (@(posedge clk) disable iff (core_reset)
+    assert property (@(posedge clk) disable iff (core_reset || !rst_n)
         (match_e5 & (match_e5 - DEPTH'(1))) == '0);
 
 endmodule

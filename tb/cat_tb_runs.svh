@@ -1,0 +1,923 @@
+// ============================================================================
+// cat_tb_runs.svh    The bench runs selected by +test
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Shared steps
+// ----------------------------------------------------------------------------
+
+task automatic start_run(input longint limit);
+    bench.watchdog_edges = limit;
+    power_on_reset();
+endtask
+
+task automatic finish_run();
+    quiesce();
+    check_counters();
+    check_command_status();
+    if (bench.lost_lookups != 0)
+        bench.report_failure($sformatf("%0d lookups lost", bench.lost_lookups));
+    $display("lookups answered %0d, dropped by reset %0d, latency %0d to %0d cycles, %0d clk edges",
+             bench.answered_lookups, bench.dropped_lookups, bench.latency_min, bench.latency_max, bench.edge_number);
+    if (bench.error_count == 0)
+        $display("BENCH PASS");
+    else
+        $display("BENCH FAIL %0d mismatches", bench.error_count);
+    $finish;
+endtask
+
+task automatic step(input string name);
+    $display("clk edge %0d: %s", bench.edge_number, name);
+endtask
+
+task automatic setup_tunnels(input int count);
+    for (int i = 0; i < count; i++)
+        tunnel_write(8'(i), bench.random64());
+endtask
+
+task automatic location_of(input logic [59:0] key, output logic bank, output logic [7:0] row, output logic [1:0] way);
+    logic [119:0] data;
+    if (!bench.find_entry(key, data, bank, row, way))
+        bench.report_failure($sformatf("bench: key %015h is not in the model table", key));
+endtask
+
+task automatic check_lookup_trace();
+    int checked;
+    checked = 0;
+    foreach (bench.trace_read_slot[i]) begin
+        if (!bench.trace_lookup.exists(bench.trace_read_slot[i] - 1) || !bench.trace_lookup.exists(bench.trace_read_slot[i] + 1))
+            bench.report_failure($sformatf("bench: no lookup beside read slot %0d of the traced key", bench.trace_read_slot[i]));
+        checked++;
+    end
+    foreach (bench.trace_write_slot[i])
+        if (!bench.trace_lookup.exists(bench.trace_write_slot[i] - 1) || !bench.trace_lookup.exists(bench.trace_write_slot[i] + 1))
+            bench.report_failure($sformatf("bench: no lookup beside write slot %0d of the traced key", bench.trace_write_slot[i]));
+    $display("traced key: %0d updates, %0d writes, %0d lookups", checked, bench.trace_write_slot.size(), bench.trace_lookup.num());
+    if (checked == 0)
+        bench.report_failure("bench: traced key was never updated");
+endtask
+
+task automatic wait_clear_done(input int limit);
+    int waited;
+    waited = 0;
+    while (bench.clear_requested && waited < limit) begin
+        @(posedge clk);
+        waited++;
+    end
+    if (bench.clear_requested)
+        bench.report_failure("table clear did not end");
+endtask
+
+// ----------------------------------------------------------------------------
+// smoke
+// ----------------------------------------------------------------------------
+
+task automatic run_smoke();
+    logic [59:0] keys [$];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+
+    start_run(12000);
+    check_static_register(ADDR_ID);
+    setup_tunnels(8);
+    for (int i = 0; i < 4; i++)
+        keys.push_back(bench.key_apart(keys));
+    bench.lookup_pool       = keys;
+    bench.known_key_percent = 80;
+    bench.traffic_period    = 3;
+    bench.traffic_idle_run  = 1;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+
+    step("inserts and hits");
+    bench.insert_client(keys[0], ROLE_LOCAL, 8'd1);
+    bench.insert_client(keys[1], ROLE_ANCHOR, 8'd2);
+    bench.insert_client(keys[2], ROLE_FOREIGN, 8'd5);
+    bench.insert_client(keys[3], ROLE_LOCAL, 8'd3);
+    wait_engine_idle();
+    wait_cycles(60);
+
+    step("roam and delete");
+    bench.send(bench.rerole_command(keys[2], ROLE_ANCHOR, 8'd2, 16'd3));
+    bench.send(bench.delete_command(keys[1]));
+    wait_engine_idle();
+    wait_cycles(60);
+
+    step("roam back and reinsert");
+    bench.send(bench.rerole_command(keys[2], ROLE_FOREIGN, 8'd5, 16'd1));
+    bench.send(bench.insert_command(bench.random_entry(keys[1], ROLE_LOCAL, 8'd7)));
+    wait_engine_idle();
+    wait_cycles(60);
+
+    quiesce();
+    location_of(keys[2], bank, row, way);
+    table_read_check(bank, row, way);
+    tunnel_read_check(8'd5);
+endtask
+
+// ----------------------------------------------------------------------------
+// workload
+// ----------------------------------------------------------------------------
+
+bit          workload_running = 1'b0;
+logic [59:0] deleted_keys [$];
+
+function automatic logic [143:0] roam_command();
+    logic [59:0]  key;
+    logic         bank;
+    logic [7:0]   row;
+    logic [1:0]   way;
+    logic [119:0] data;
+    int           choice;
+    int           index;
+    index  = bench.random_below(bench.client_keys.size());
+    key    = bench.client_keys[index];
+    choice = bench.random_below(100);
+    if (choice < 60)
+        return bench.rerole_command(key, 2'(1 + bench.random_below(3)), 8'(bench.random_below(32)), 16'(1 + bench.random_below(4)));
+    if (choice < 70) begin
+        bench.client_keys.delete(index);
+        deleted_keys.push_back(key);
+        return bench.delete_command(key);
+    end
+    if (choice < 80) begin
+        if (deleted_keys.size() != 0 && bench.random_below(2) == 0) begin
+            key = deleted_keys.pop_front();
+        end else begin
+            key = bench.random_key();
+        end
+        bench.client_keys.push_back(key);
+        return bench.insert_command(bench.random_entry(key, 2'(1 + bench.random_below(3)), 8'(bench.random_below(32))));
+    end
+    if (choice < 90)
+        return bench.insert_command(bench.random_entry(key, 2'(1 + bench.random_below(3)), 8'(bench.random_below(32))));
+    if (bench.find_entry(key, data, bank, row, way))
+        return bench.age_command(bank, row, way, 12'(bench.random_below(2048)));
+    return bench.delete_command(key);
+endfunction
+
+task automatic run_workload();
+    longint window;
+    real    rate;
+
+    start_run(20000);
+    setup_tunnels(32);
+    bench.insert_clients(384, 32);
+    wait_engine_idle();
+
+    step("measured window, 45 lookups in every 50 slots");
+    bench.known_key_percent = 92;
+    workload_running  = 1'b1;
+    fork
+        while (workload_running) begin
+            if (bench.command_stream.size() < 2)
+                repeat (6 + bench.random_below(7))
+                    bench.send(roam_command());
+            @(posedge clk);
+        end
+    join_none
+    @(posedge clk);
+    bench.traffic_slot = 0;
+    bench.traffic_mode = TRAFFIC_WORKLOAD;
+    wait_cycles(4000);
+    bench.traffic_mode = TRAFFIC_OFF;
+    workload_running = 1'b0;
+    wait_engine_idle();
+    wait_results();
+
+    window = bench.measure_end - bench.measure_start;
+    rate   = real'(bench.measured_answers) * 1000.0 / real'(window);
+    $display("measured %0d lookups answered in %0d cycles, %0d commands accepted", bench.measured_answers, window, bench.transfers);
+    $display("FIGURE lookup_rate_mlps %0.1f", rate);
+    $display("FIGURE latency_min_cycles %0d", bench.latency_min);
+    $display("FIGURE latency_max_cycles %0d", bench.latency_max);
+    $display("FIGURE lost_lookups %0d", bench.lost_lookups);
+    if (rate < 893.0)
+        bench.report_failure($sformatf("lookup rate %0.1f M/s below 893", rate));
+endtask
+
+// ----------------------------------------------------------------------------
+// saturation
+// ----------------------------------------------------------------------------
+
+task automatic run_saturation();
+    logic [59:0] hot [$];
+    longint      accepted_before;
+    longint      taken;
+
+    start_run(15000);
+    setup_tunnels(16);
+    bench.insert_clients(64, 16);
+    wait_engine_idle();
+    for (int i = 0; i < 16; i++)
+        hot.push_back(bench.client_keys[i]);
+    bench.lookup_pool       = hot;
+    bench.known_key_percent = 95;
+
+    step("lookups in every slot");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    wait_cycles(20);
+    accepted_before = bench.transfers;
+    for (int i = 0; i < 20; i++) begin
+        if (i % 5 == 4)
+            bench.send(bench.delete_command(hot[i % 16]));
+        else
+            bench.send(bench.rerole_command(hot[i % 16], 2'(1 + bench.random_below(3)), 8'(bench.random_below(16)), 16'(1 + bench.random_below(4))));
+    end
+    wait_cycles(300);
+    taken = bench.transfers - accepted_before;
+    if (taken != bench.window_depth)
+        bench.report_failure($sformatf("%0d commands accepted with no idle slot, window depth %0d", taken, bench.window_depth));
+
+    step("four reads committed, writes held");
+    for (int i = 0; i < 4; i++)
+        bench.lookup_script.push_back('{1'b0, '0});
+    wait_cycles(400);
+    if (bench.transfers - accepted_before != bench.window_depth)
+        bench.report_failure($sformatf("%0d commands accepted before any write, window depth %0d", bench.transfers - accepted_before, bench.window_depth));
+
+    step("backlog drains");
+    @(posedge clk);
+    bench.traffic_period   = 4;
+    bench.traffic_idle_run = 1;
+    bench.traffic_mode     = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    if (bench.transfers - accepted_before != 20)
+        bench.report_failure($sformatf("only %0d of 20 commands accepted", bench.transfers - accepted_before));
+    wait_cycles(100);
+endtask
+
+// ----------------------------------------------------------------------------
+// roam
+// ----------------------------------------------------------------------------
+
+task automatic run_roam();
+    logic [59:0] others [$];
+    logic [59:0] roaming;
+    logic [1:0]  roles [4];
+    logic [7:0]  tunnels [4];
+
+    start_run(15000);
+    tunnel_write(8'd2, 64'h0000_0002_A2A2_0002);
+    tunnel_write(8'd5, 64'h0000_0005_5555_0005);
+    tunnel_write(8'd7, 64'h0000_0007_7777_0007);
+    tunnel_write(8'd9, 64'h0000_0009_9999_0009);
+    bench.insert_clients(32, 10);
+    roaming = bench.key_apart(bench.client_keys);
+    others.push_back(roaming);
+    for (int i = 0; i < 10; i++)
+        others.push_back(bench.key_apart(others));
+    for (int i = 1; i < 11; i++)
+        bench.insert_client(others[i], ROLE_LOCAL, 8'(i));
+    bench.insert_client(roaming, ROLE_FOREIGN, 8'd5);
+    wait_engine_idle();
+
+    step("isolated idle slots, roaming key only");
+    @(posedge clk);
+    bench.trace_key        = roaming;
+    bench.trace_enabled    = 1'b1;
+    bench.focus_key        = roaming;
+    bench.focus_enabled    = 1'b1;
+    bench.traffic_period   = 3;
+    bench.traffic_idle_run = 1;
+    bench.traffic_mode     = TRAFFIC_PERIODIC;
+    wait_cycles(12);
+    roles   = '{ROLE_ANCHOR, ROLE_FOREIGN, ROLE_ANCHOR, ROLE_LOCAL};
+    tunnels = '{8'd2, 8'd5, 8'd2, 8'd7};
+    for (int i = 0; i < 4; i++) begin
+        bench.send(bench.rerole_command(roaming, roles[i], tunnels[i], 16'(1 + i)));
+        for (int j = 0; j < 3; j++)
+            bench.send(bench.rerole_command(others[1 + (3 * i + j) % 10], 2'(1 + bench.random_below(3)), 8'(bench.random_below(10)),
+                                16'(1 + bench.random_below(4))));
+    end
+    bench.send(bench.delete_command(roaming));
+    bench.send(bench.insert_command(bench.random_entry(roaming, ROLE_FOREIGN, 8'd9)));
+    wait_engine_idle();
+    wait_cycles(20);
+    check_lookup_trace();
+    bench.trace_enabled = 1'b0;
+
+    step("runs of idle slots");
+    @(posedge clk);
+    bench.focus_enabled     = 1'b0;
+    bench.lookup_pool       = others;
+    bench.known_key_percent = 100;
+    bench.traffic_period    = 7;
+    bench.traffic_idle_run  = 3;
+    for (int i = 0; i < 14; i++)
+        bench.send(bench.rerole_command(others[i % 11], 2'(1 + bench.random_below(3)), 8'(bench.random_below(10)), 16'(1 + bench.random_below(4))));
+    wait_engine_idle();
+    wait_cycles(40);
+endtask
+
+// ----------------------------------------------------------------------------
+// core_reset
+// ----------------------------------------------------------------------------
+
+task automatic run_core_reset();
+    logic [59:0] old_keys [$];
+    logic [59:0] lost_key;
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      accepted_before;
+
+    start_run(15000);
+    setup_tunnels(8);
+    bench.insert_clients(48, 8);
+    wait_engine_idle();
+    old_keys          = bench.client_keys;
+    bench.lookup_pool       = old_keys[0:15];
+    bench.known_key_percent = 95;
+
+    step("window full before the reset");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    for (int i = 0; i < 12; i++)
+        bench.send(bench.rerole_command(old_keys[i], 2'(1 + bench.random_below(3)), 8'(bench.random_below(8)), 16'(1 + bench.random_below(4))));
+    wait_cycles(30);
+    for (int i = 0; i < 4; i++)
+        bench.lookup_script.push_back('{1'b0, '0});
+    wait_cycles(30);
+    if (bench.window_occupancy(bench.edge_number) != int'(bench.window_depth))
+        bench.report_failure($sformatf("bench: %0d window entries in use before the reset", bench.window_occupancy(bench.edge_number)));
+
+    step("core reset in mid-traffic");
+    bench.read_at_core_release = 1'b1;
+    bench.release_read_address = ADDR_ID;
+    assert_core_reset(60);
+    wait_cycles(8);
+    check_status_bits(4'b0010, 4'b0010);
+    write_register(ADDR_IND_ADDR, 32'd3);
+    start_indirect(1'b0, 1'b1, RESP_SLVERR);
+    wait (rst_n === 1'b1);
+    axi_read(ADDR_ID, value, response, 1'b1);
+    if (response !== RESP_OKAY || value !== ID_VALUE)
+        bench.report_failure($sformatf("ID read at the core release gave %08h, response %0d", value, response));
+    check_command_status();
+
+    step("clear after the release");
+    wait_ready(CLEAR_CYCLES + 100);
+    @(posedge clk);
+    bench.traffic_period   = 3;
+    bench.traffic_idle_run = 1;
+    bench.traffic_mode     = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    bench.client_keys.delete();
+    bench.insert_clients(16, 8);
+    bench.lookup_pool = {old_keys[0:7], bench.client_keys};
+    wait_engine_idle();
+
+    step("window entries free again");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    accepted_before    = bench.transfers;
+    for (int i = 0; i < 12; i++)
+        bench.send(bench.rerole_command(bench.client_keys[i], ROLE_ANCHOR, 8'(i % 8), 16'd2));
+    wait_cycles(60);
+    if (bench.transfers - accepted_before != bench.window_depth)
+        bench.report_failure($sformatf("%0d commands accepted after the reset, window depth %0d", bench.transfers - accepted_before, bench.window_depth));
+    @(posedge clk);
+    bench.traffic_period   = 3;
+    bench.traffic_idle_run = 1;
+    bench.traffic_mode     = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    wait_cycles(30);
+
+    step("command at the first reset edge");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    wait_cycles(20);
+    fork
+        begin
+            write_register(ADDR_IND_ADDR, 32'd4);
+            start_indirect(1'b0, 1'b1, RESP_SLVERR);
+        end
+        begin
+            wait_cycles(60);
+            lost_key = bench.key_apart(bench.client_keys);
+            bench.lookup_pool.push_back(lost_key);
+            bench.send(bench.insert_command(bench.random_entry(lost_key, ROLE_LOCAL, 8'd1)));
+            bench.core_reset_remaining = 12;
+        end
+    join
+    if (bench.command_stream.size() != 0)
+        bench.report_failure("bench: the command meant for the first reset edge did not transfer");
+    wait_ready(CLEAR_CYCLES + 100);
+    check_command_status();
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_cycles(100);
+    tunnel_read_check(8'd4);
+endtask
+
+// ----------------------------------------------------------------------------
+// axi_reset
+// ----------------------------------------------------------------------------
+
+task automatic run_axi_reset();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [59:0] keys [$];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+
+    start_run(15000);
+    setup_tunnels(8);
+
+    step("active seeds off their defaults");
+    write_register(ADDR_SEED0, 32'h33);
+    write_register(ADDR_SEED1, 32'hC4);
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_clear_done(CLEAR_CYCLES + 200);
+    check_static_register(ADDR_ACTIVE_SEEDS);
+    bench.insert_clients(48, 8);
+    wait_engine_idle();
+    bench.lookup_pool       = bench.client_keys[0:23];
+    bench.known_key_percent = 95;
+
+    step("window full with writes pending");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    for (int i = 0; i < 12; i++)
+        bench.send(bench.rerole_command(bench.client_keys[i], 2'(1 + bench.random_below(3)), 8'(bench.random_below(8)), 16'(1 + bench.random_below(4))));
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++)
+        bench.lookup_script.push_back('{1'b0, '0});
+    wait_cycles(20);
+
+    step("injection armed, tunnel read held");
+    arm_injection(7'd5, 7'd0, 1'b0);
+    check_status_bits(4'b1000, 4'b1000);
+    write_register(ADDR_IND_ADDR, 32'd3);
+    axi_write(ADDR_IND_CTRL, 32'h2, 4'h1, response, 1'b0);
+    wait_cycles(30);
+
+    step("AXI reset in mid-traffic");
+    bench.read_at_axi_release  = 1'b1;
+    bench.release_read_address = ADDR_SEED0;
+    assert_axi_reset(8);
+    wait_cycles(4);
+    wait (s_axi_aresetn === 1'b1);
+    axi_read(ADDR_SEED0, value, response, 1'b1);
+    if (response !== RESP_OKAY || value !== 32'h5A)
+        bench.report_failure($sformatf("SEED0 read at the AXI release gave %08h, response %0d", value, response));
+
+    step("registers back to defaults");
+    check_static_register(ADDR_SEED1);
+    check_static_register(ADDR_INJECT);
+    check_static_register(ADDR_IND_ADDR);
+    check_static_register(ADDR_IND_DATA0);
+    check_static_register(ADDR_IND_DATA0 + 12'h4);
+    check_static_register(ADDR_IND_STATUS);
+    check_static_register(ADDR_ACTIVE_SEEDS);
+    check_status_bits(4'b0000, 4'b1001);
+
+    step("pending writes land unflipped");
+    @(posedge clk);
+    bench.traffic_period   = 3;
+    bench.traffic_idle_run = 1;
+    bench.traffic_mode     = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    wait_cycles(100);
+    check_status_bits(4'b0000, 4'b0100);
+    tunnel_read_check(8'd6);
+    location_of(bench.client_keys[0], bank, row, way);
+    quiesce();
+    table_read_check(bank, row, way);
+    check_counters();
+    check_command_status();
+endtask
+
+// ----------------------------------------------------------------------------
+// ecc
+// ----------------------------------------------------------------------------
+
+task automatic run_ecc();
+    logic [59:0] keys [$];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+    logic        second_bank;
+    logic [7:0]  second_row;
+    logic [1:0]  second_way;
+
+    start_run(15000);
+    setup_tunnels(8);
+    for (int i = 0; i < 5; i++)
+        keys.push_back(bench.key_far(keys));
+    for (int i = 0; i < 5; i++)
+        bench.insert_client(keys[i], ROLE_LOCAL, 8'(i + 1));
+    wait_engine_idle();
+    bench.lookup_pool       = keys;
+    bench.known_key_percent = 100;
+    bench.traffic_period    = 3;
+    bench.traffic_idle_run  = 1;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+    wait_cycles(20);
+
+    step("single flip in the tunnel field");
+    arm_injection(7'd64, 7'd0, 1'b0);
+    bench.send(bench.rerole_command(keys[0], ROLE_ANCHOR, 8'd4, 16'd2));
+    wait_engine_idle();
+    wait_cycles(40);
+    check_register(ADDR_INJECT, 32'd0, 32'h8000_0000);
+    location_of(keys[0], bank, row, way);
+    quiesce();
+    table_read_check(bank, row, way);
+
+    step("check bit and parity flips");
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    arm_injection(7'd122, 7'd3, 1'b0);
+    bench.send(bench.rerole_command(keys[1], ROLE_FOREIGN, 8'd6, 16'd1));
+    wait_engine_idle();
+    arm_injection(7'd127, 7'd0, 1'b0);
+    bench.send(bench.insert_command(bench.random_entry(keys[2], ROLE_ANCHOR, 8'd3)));
+    wait_engine_idle();
+    wait_cycles(40);
+    quiesce();
+    location_of(keys[1], bank, row, way);
+    table_read_check(bank, row, way);
+    location_of(keys[2], bank, row, way);
+    table_read_check(bank, row, way);
+
+    step("double flip on a new entry");
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    keys.push_back(bench.key_far(keys));
+    bench.lookup_pool = keys;
+    arm_injection(7'd10, 7'd100, 1'b1);
+    bench.insert_client(keys[5], ROLE_LOCAL, 8'd2);
+    wait_engine_idle();
+    bank = bench.last_update_bank;
+    row  = bench.last_update_row;
+    way  = bench.last_update_way;
+    wait_cycles(40);
+    quiesce();
+    table_read_check(bank, row, way);
+
+    step("age and clear on the damaged word");
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.send(bench.age_command(bank, row, way, 12'd1));
+    wait_engine_idle();
+    bench.send(bench.insert_command(bench.random_entry(keys[5], ROLE_ANCHOR, 8'd7)));
+    wait_engine_idle();
+    location_of(keys[5], second_bank, second_row, second_way);
+    wait_cycles(30);
+    bench.send(bench.clear_location_command(bank, row, way));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    table_read_check(bank, row, way);
+    table_read_check(second_bank, second_row, second_way);
+
+    step("clear location on a good word");
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    location_of(keys[3], bank, row, way);
+    bench.send(bench.clear_location_command(bank, row, way));
+    wait_engine_idle();
+
+    step("aging to expiry");
+    location_of(keys[4], bank, row, way);
+    bench.send(bench.age_command(bank, row, way, 12'd0));
+    bench.send(bench.age_command(bank, row, way, 12'd1));
+    wait_engine_idle();
+    bench.send(bench.age_command(bank, row, way, 12'hFFF));
+    wait_engine_idle();
+    wait_cycles(30);
+    bench.send(bench.age_command(bank, row, way, 12'd1));
+    wait_engine_idle();
+
+    step("bit B without the double flag");
+    arm_injection(7'd7, 7'd9, 1'b0);
+    bench.send(bench.insert_command(bench.random_entry(keys[3], ROLE_LOCAL, 8'd1)));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    location_of(keys[3], bank, row, way);
+    table_read_check(bank, row, way);
+endtask
+
+// ----------------------------------------------------------------------------
+// failing
+// ----------------------------------------------------------------------------
+
+task automatic run_failing();
+    logic [59:0] base;
+    logic [59:0] siblings [$];
+    logic [59:0] strangers [$];
+    logic [59:0] good_key;
+    logic [2:0]  opcodes [3];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+    logic [119:0] image;
+
+    start_run(20000);
+    setup_tunnels(4);
+    base = bench.random_key();
+    for (int i = 0; i < 8 + 2 * int'(bench.window_depth); i++)
+        siblings.push_back(bench.sibling_key(base, i));
+
+    step("both buckets full");
+    for (int i = 0; i < 8; i++)
+        bench.insert_client(siblings[i], 2'(1 + i % 3), 8'(i % 4));
+    wait_engine_idle();
+    strangers.push_back(base);
+    for (int i = 0; i < 5 * int'(bench.window_depth); i++)
+        strangers.push_back(bench.key_apart(strangers));
+    bench.lookup_pool       = {siblings, strangers[0:9]};
+    bench.known_key_percent = 100;
+    bench.traffic_period    = 3;
+    bench.traffic_idle_run  = 1;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+
+    step("inserts into full buckets");
+    for (int i = 0; i <= int'(bench.window_depth); i++)
+        bench.send(bench.insert_command(bench.random_entry(siblings[8 + i], 2'(1 + i % 3), 8'd1)));
+    wait_engine_idle();
+    check_command_status();
+
+    step("absent keys");
+    for (int i = 0; i <= int'(bench.window_depth); i++)
+        bench.send(bench.rerole_command(strangers[1 + i], ROLE_ANCHOR, 8'd2, 16'd1));
+    for (int i = 0; i <= int'(bench.window_depth); i++)
+        bench.send(bench.delete_command(strangers[11 + i]));
+    wait_engine_idle();
+    check_command_status();
+
+    step("invalid opcodes and roles");
+    opcodes = '{3'd0, 3'd6, 3'd7};
+    for (int i = 0; i <= int'(bench.window_depth); i++) begin
+        image = bench.random_entry(strangers[21 + i % 10], 2'(1 + i % 3), 8'd0);
+        bench.send(bench.make_command(opcodes[i % 3], image, 1'(bench.random64()), 8'(bench.random64()), 2'(bench.random64()), bench.take_sequence()));
+    end
+    bench.send(bench.insert_command(bench.random_entry(strangers[30], ROLE_EMPTY, 8'd1)));
+    bench.send(bench.rerole_command(siblings[0], ROLE_EMPTY, 8'd2, 16'd1));
+    wait_engine_idle();
+    check_command_status();
+
+    step("ages of empty locations");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    for (int i = 0; i <= int'(bench.window_depth); i++)
+        bench.send(bench.age_command(1'(i), 8'(bench.random_below(256)), 2'(i), 12'd5));
+    wait_cycles(40);
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    check_command_status();
+
+    step("good command");
+    good_key = bench.key_apart(strangers);
+    bench.lookup_pool.push_back(good_key);
+    bench.insert_client(good_key, ROLE_FOREIGN, 8'd3);
+    wait_engine_idle();
+    check_command_status();
+
+    step("freed way reused");
+    bench.send(bench.delete_command(siblings[2]));
+    bench.send(bench.insert_command(bench.random_entry(siblings[8], ROLE_ANCHOR, 8'd2)));
+    wait_engine_idle();
+    wait_cycles(30);
+    location_of(siblings[8], bank, row, way);
+    quiesce();
+    table_read_check(bank, row, way);
+endtask
+
+// ----------------------------------------------------------------------------
+// axi
+// ----------------------------------------------------------------------------
+
+task automatic run_axi();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+    longint      indirect_end;
+    longint      seed_write_start;
+    logic [11:0] unmapped [10];
+
+    start_run(15000);
+
+    step("identification and status");
+    check_static_register(ADDR_ID);
+    check_register(ADDR_CONTROL, 32'd0);
+    check_register(ADDR_STATUS, 32'd0);
+    check_register(ADDR_IND_CTRL, 32'd0);
+    check_register(ADDR_CMD_STATUS, 32'd0);
+    write_register(ADDR_CONTROL, 32'd0);
+    axi_write(ADDR_ID, 32'hFFFF_FFFF, 4'hF, response);
+    check_static_register(ADDR_ID);
+
+    step("seeds and byte strobes");
+    check_static_register(ADDR_SEED0);
+    check_static_register(ADDR_SEED1);
+    check_static_register(ADDR_ACTIVE_SEEDS);
+    write_register(ADDR_SEED0, 32'h1234_5677, 4'h1);
+    check_static_register(ADDR_SEED0);
+    write_register(ADDR_SEED0, 32'h0000_0011, 4'h0);
+    write_register(ADDR_SEED0, 32'hFFFF_FF00, 4'hE);
+    check_static_register(ADDR_SEED0);
+    write_register(ADDR_SEED1, 32'hABCD_EF3C);
+    check_static_register(ADDR_SEED1);
+    check_static_register(ADDR_ACTIVE_SEEDS);
+
+    step("injection fields, not armed");
+    write_register(ADDR_INJECT, 32'h0001_2A15);
+    check_static_register(ADDR_INJECT);
+    write_register(ADDR_INJECT, 32'h0000_3300, 4'h2);
+    check_static_register(ADDR_INJECT);
+    write_register(ADDR_INJECT, 32'h0000_0000);
+    check_static_register(ADDR_INJECT);
+
+    step("indirect address and data registers");
+    write_register(ADDR_IND_ADDR, 32'hFFFF_FFFF);
+    check_static_register(ADDR_IND_ADDR);
+    write_register(ADDR_IND_ADDR, 32'h0000_0000, 4'h2);
+    check_static_register(ADDR_IND_ADDR);
+    for (int i = 0; i < 4; i++) begin
+        write_register(ADDR_IND_DATA0 + 12'(4 * i), 32'hA5A5_0000 | i);
+        write_register(ADDR_IND_DATA0 + 12'(4 * i), 32'h5A00_7E00, 4'(1 << (i % 4)) | 4'h2);
+        check_static_register(ADDR_IND_DATA0 + 12'(4 * i));
+    end
+    check_static_register(ADDR_IND_STATUS);
+
+    step("unmapped addresses");
+    unmapped = '{12'h00C, 12'h01C, 12'h024, 12'h034, 12'h04C, 12'h060, 12'h0FC, 12'h11C, 12'h200, 12'hFFC};
+    foreach (unmapped[i])
+        check_unmapped(unmapped[i]);
+    check_static_register(ADDR_SEED0);
+
+    step("counters and command status");
+    setup_tunnels(8);
+    bench.insert_clients(32, 8);
+    bench.known_key_percent = 85;
+    bench.traffic_period    = 3;
+    bench.traffic_idle_run  = 1;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    wait_cycles(200);
+    bench.send(bench.delete_command(bench.client_keys[5]));
+    bench.send(bench.rerole_command(bench.client_keys[6], ROLE_FOREIGN, 8'd200, 16'd4));
+    wait_engine_idle();
+    quiesce();
+    check_counters();
+    check_command_status();
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_cycles(10);
+    check_counters();
+
+    step("indirect table reads");
+    location_of(bench.client_keys[6], bank, row, way);
+    table_read_check(bank, row, way);
+    table_read_check(1'b1, 8'd17, 2'd3);
+    write_register(ADDR_IND_ADDR, {21'd0, way, bank, row});
+    start_indirect(1'b1, 1'b0, RESP_SLVERR);
+    check_static_register(ADDR_IND_STATUS);
+
+    step("tunnel write seen by lookups");
+    bench.lookup_pool  = bench.client_keys[6:9];
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_cycles(40);
+    tunnel_write(8'd200, 64'hFEDC_BA98_7654_3210);
+    wait_cycles(60);
+    tunnel_read_check(8'd200);
+
+    step("writes wait behind an indirect access");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    wait_cycles(10);
+    indirect_end     = 0;
+    seed_write_start = 0;
+    fork
+        begin
+            write_register(ADDR_IND_ADDR, 32'd200);
+            start_indirect(1'b0, 1'b1, RESP_OKAY);
+            indirect_end = bench.edge_number;
+        end
+        begin
+            wait_cycles(60);
+            check_status_bits(4'b0100, 4'b0100);
+            check_static_register(ADDR_SEED1);
+            write_register(ADDR_SEED0, 32'h44);
+            seed_write_start = axi_write_handshake_edge;
+        end
+        begin
+            wait_cycles(200);
+            bench.traffic_mode = TRAFFIC_PERIODIC;
+        end
+    join
+    if (seed_write_start < indirect_end - 2)
+        bench.report_failure($sformatf("write accepted at edge %0d while the indirect access ran until %0d", seed_write_start, indirect_end));
+    check_static_register(ADDR_SEED0);
+    check_status_bits(4'b0000, 4'b0100);
+
+    step("indirect read behind a pending write");
+    quiesce();
+    location_of(bench.client_keys[8], bank, row, way);
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    bench.send(bench.rerole_command(bench.client_keys[8], ROLE_FOREIGN, 8'd3, 16'd2));
+    wait_cycles(10);
+    bench.lookup_script.push_back('{1'b0, '0});
+    wait_cycles(20);
+    write_register(ADDR_IND_ADDR, {21'd0, way, bank, row});
+    fork
+        start_indirect(1'b0, 1'b0, RESP_OKAY);
+        begin
+            wait_cycles(30);
+            bench.indirect_bank    = bank;
+            bench.indirect_row     = row;
+            bench.indirect_way     = way;
+            bench.indirect_done    = 1'b0;
+            bench.indirect_known   = 1'b1;
+            bench.traffic_period   = 3;
+            bench.traffic_idle_run = 1;
+            bench.traffic_mode     = TRAFFIC_PERIODIC;
+        end
+    join
+    if (!bench.indirect_done)
+        bench.report_failure("bench: the indirect read got no slot in the model");
+    bench.indirect_known = 1'b0;
+    $display("indirect read of row %0d took slot %0d", row, bench.indirect_slot);
+    check_table_word(bench.indirect_word, "indirect read after a pending write");
+
+    step("armed flag in STATUS");
+    quiesce();
+    arm_injection(7'd50, 7'd0, 1'b0);
+    check_status_bits(4'b1000, 4'b1000);
+    bench.send(bench.rerole_command(bench.client_keys[7], ROLE_ANCHOR, 8'd200, 16'd3));
+    wait_engine_idle();
+    wait_cycles(10);
+    check_status_bits(4'b0000, 4'b1000);
+    location_of(bench.client_keys[7], bank, row, way);
+    table_read_check(bank, row, way);
+endtask
+
+// ----------------------------------------------------------------------------
+// clear
+// ----------------------------------------------------------------------------
+
+task automatic run_clear();
+    logic [59:0] old_keys [$];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+
+    start_run(15000);
+    setup_tunnels(8);
+    bench.insert_clients(64, 8);
+    wait_engine_idle();
+    old_keys = bench.client_keys;
+
+    step("new seeds wait for a clear");
+    write_register(ADDR_SEED0, 32'h3C);
+    write_register(ADDR_SEED1, 32'h96);
+    check_static_register(ADDR_ACTIVE_SEEDS);
+
+    step("clear under lookups");
+    bench.lookup_pool       = old_keys;
+    bench.known_key_percent = 100;
+    bench.traffic_period    = 3;
+    bench.traffic_idle_run  = 1;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+    wait_cycles(30);
+    write_register(ADDR_CONTROL, 32'h1);
+    check_status_bits(4'b0001, 4'b0001);
+    wait_cycles(40);
+    tunnel_write(8'd9, 64'h0909_0909_CAFE_0009);
+    wait_clear_done(CLEAR_CYCLES + 300);
+    $display("clear: %0d lookups answered from the old table, %0d as clear misses", bench.clear_old_count, bench.clear_miss_count);
+    if (bench.clear_miss_count < 150)
+        bench.report_failure($sformatf("only %0d lookups answered as misses during the clear", bench.clear_miss_count));
+    check_static_register(ADDR_ACTIVE_SEEDS);
+    check_status_bits(4'b0000, 4'b0001);
+    tunnel_read_check(8'd9);
+    wait_cycles(100);
+
+    step("reinsert under the new seeds");
+    bench.client_keys.delete();
+    for (int i = 0; i < 32; i++)
+        bench.insert_client(old_keys[i], 2'(1 + bench.random_below(3)), i == 0 ? 8'd9 : 8'(bench.random_below(8)));
+    wait_engine_idle();
+    wait_cycles(100);
+    quiesce();
+    location_of(old_keys[0], bank, row, way);
+    table_read_check(bank, row, way);
+
+    step("commands drain before a clear");
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_cycles(20);
+    for (int i = 0; i < 5; i++)
+        bench.send(bench.rerole_command(old_keys[i], ROLE_FOREIGN, 8'd9, 16'd2));
+    wait_cycles(3);
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_clear_done(CLEAR_CYCLES + 300);
+    wait_engine_idle();
+    wait_cycles(50);
+    bench.insert_client(old_keys[40], ROLE_ANCHOR, 8'd9);
+    wait_engine_idle();
+    wait_cycles(50);
+endtask
