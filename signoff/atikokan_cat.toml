@@ -9,7 +9,7 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/atikokan_cat/base/1_synth.v"
+synth = "build/flow/synth.v"
 odb   = "build/flow/results/asap7/atikokan_cat/base/6_final.odb"
 gds   = "build/flow/results/asap7/atikokan_cat/base/6_final.gds"
 
