@@ -40,7 +40,7 @@ early: place
 
 checks: place
 	$(PYTHON) tests/check_withdrawn.py
-	$(PYTHON) tests/check_floorplan.py
+	openroad -python -exit tests/check_floorplan.py
 
 ci: pytest function place early checks
 

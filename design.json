@@ -60,17 +60,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke +axi_phase=odd",
-      "+test=workload +axi_phase=even",
-      "+test=saturation +axi_phase=odd",
-      "+test=roam +axi_phase=even",
-      "+test=core_reset +axi_phase=odd",
-      "+test=axi_reset +axi_phase=even",
-      "+test=ecc +axi_phase=odd",
-      "+test=failing +axi_phase=even",
-      "+test=axi +axi_phase=odd",
-      "+test=axi +axi_phase=even",
-      "+test=clear +axi_phase=odd"
+      "+test=smoke +axi_phase=odd +window_depth=12",
+      "+test=workload +axi_phase=even +window_depth=12",
+      "+test=saturation +axi_phase=odd +window_depth=12",
+      "+test=roam +axi_phase=even +window_depth=12",
+      "+test=core_reset +axi_phase=odd +window_depth=12",
+      "+test=axi_reset +axi_phase=even +window_depth=12",
+      "+test=ecc +axi_phase=odd +window_depth=12",
+      "+test=failing +axi_phase=even +window_depth=12",
+      "+test=axi +axi_phase=odd +window_depth=12",
+      "+test=axi +axi_phase=even +window_depth=12",
+      "+test=clear +axi_phase=odd +window_depth=12"
     ]
   },
   "spec": "doc/spec.rst",

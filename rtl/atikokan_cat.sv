@@ -3,7 +3,7 @@
 // ============================================================================
 
 module atikokan_cat #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -10,16 +10,29 @@ module cat_crc8 #(
     output logic [7:0]  row
 );
 
-    // Key bit 59 enters first, no reflection and no final XOR
-    always_comb begin
-        logic [7:0] state;
-        logic       feedback;
-        state = seed;
-        for (int i = 59; i >= 0; i--) begin
-            feedback = state[7] ^ key[i];
-            state    = {state[6:0], 1'b0} ^ (POLYNOMIAL & {8{feedback}});
+    // The bit-serial loop maps to a 60-deep XOR chain, so each row bit is
+    // instead the parity of the seed and key bits that reach it, found at
+    // elaboration by running the same loop on masks.
+    function automatic logic [67:0] column(input logic [2:0] row_bit);
+        logic [67:0] state [8];
+        logic [67:0] feedback;
+        for (int b = 0; b < 8; b++) begin
+            state[b] = 68'd1 << (60 + b);
         end
-        row = state;
+        for (int i = 59; i >= 0; i--) begin
+            feedback = state[7] ^ (68'd1 << i);
+            for (int b = 7; b > 0; b--) begin
+                state[b] = state[b-1] ^ (POLYNOMIAL[b] ? feedback : 68'd0);
+            end
+            state[0] = POLYNOMIAL[0] ? feedback : 68'd0;
+        end
+        return state[row_bit];
+    endfunction
+
+    // Key bit 59 enters first, no reflection and no final XOR
+    for (genvar b = 0; b < 8; b++) begin : g_row
+        localparam logic [67:0] COLUMN = column(b);
+        assign row[b] = ^({seed, key} & COLUMN);
     end
 
 endmodule

@@ -39,7 +39,7 @@ bench: $(BENCH_BINARY)
 	    phase=$${run##*:}; \
 	    log=$(BENCH_DIR)/$$name-$$phase.log; \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BINARY) +test=$$name +axi_phase=$$phase +period_ns=1 > $$log 2>&1 || true; \
+	    $(BENCH_BINARY) +test=$$name +axi_phase=$$phase +window_depth=12 +period_ns=1 > $$log 2>&1 || true; \
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	        printf 'pass  %-12s %-5s %6.2f s\n' $$name $$phase $$seconds; \
