@@ -15,7 +15,7 @@ export PLATFORM_DIR   ?= $(PROJECT_ROOT)/build/kit/asap7
 export NUM_CORES      ?= 8
 
 RTL_FILES    ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
-WINDOW_DEPTH ?= 8
+WINDOW_DEPTH ?= 12
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -63,3 +63,25 @@ export SCAN_CHAIN_FILE        = $(RESULTS_DIR)/scan_chains.json
 
 FLOORPLAN_SETTINGS ?= $(PROJECT_ROOT)/flow/floorplan.mk
 include $(FLOORPLAN_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/hooks/cts_macro_clocks.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/hooks/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAM inputs need 50 ps of hold at every corner, which their Liberty
+# holds, and 20 ps more covers the gap to the extracted figures
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/hooks/route_antennas.tcl
+export SKIP_REPORT_METRICS    = 1

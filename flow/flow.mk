@@ -8,7 +8,7 @@ PROJECT_ROOT   := $(abspath $(FLOW_DIRECTORY)/..)
 PYTHON       ?= python3
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
-WINDOW_DEPTH ?= 8
+WINDOW_DEPTH ?= 12
 RTL_FILES    ?= $(wildcard rtl/*.sv)
 
 KIT_DIR      ?= $(PROJECT_ROOT)/build/kit/asap7
@@ -21,6 +21,11 @@ SYNTH_NETLIST := $(FLOW_WORK)/synth.v
 FLOORPLAN_ODB := $(FLOW_WORK)/floorplan.odb
 PLACED_ODB    := $(FLOW_WORK)/placed.odb
 SCAN_CHAINS   := $(FLOW_WORK)/scan_chains.json
+CTS_ODB       := $(FLOW_WORK)/cts.odb
+ROUTED_ODB    := $(FLOW_WORK)/routed.odb
+FINAL_ODB     := $(FLOW_WORK)/final.odb
+FINAL_GDS     := $(FLOW_WORK)/final.gds
+FINAL_NETLIST := $(FLOW_WORK)/final.v
 
 # ----------------------------------------------------------------------------
 # Cells kept from the tools
@@ -67,6 +72,14 @@ FLOORPLAN_HASH   := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(LAYO
 PLACE_INPUTS := flow/hooks/post_global_place.tcl flow/scan/stitch_chains.tcl
 PLACE_HASH   := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 
+CTS_INPUTS := flow/hooks/cts_macro_clocks.tcl flow/hooks/post_cts.tcl
+CTS_HASH   := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
+
+ROUTE_INPUTS := flow/hooks/route_antennas.tcl
+ROUTE_HASH   := $(call content_hash,$(ROUTE_INPUTS),$(CTS_HASH))
+
+FINISH_HASH := $(call content_hash,flow/hooks/pdn_layer_rc.tcl,$(ROUTE_HASH))
+
 # $(1) stage, $(2) hash, $(3) flow targets, $(4) commands that save the result
 define run_stage
 	@mkdir -p $(STAMPS)
@@ -86,7 +99,7 @@ endef
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: kit synth floorplan place flow-variables
+.PHONY: kit synth floorplan place cts route finish flow-variables
 
 kit:
 	$(PYTHON) $(PROJECT_ROOT)/kit/setup_kit.py --kit $(KIT_DIR)
@@ -110,6 +123,27 @@ place: floorplan
 	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-place,\
 	    cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB) && \
 	    cp $(FLOW_RESULTS)/scan_chains.json $(SCAN_CHAINS))
+
+cts: place
+	$(call run_stage,cts,$(CTS_HASH),\
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" clean_cts && \
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts,\
+	    cp $(FLOW_RESULTS)/4_cts.odb $(CTS_ODB))
+
+route: cts
+	$(call run_stage,route,$(ROUTE_HASH),\
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" clean_route && \
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-route,\
+	    cp $(FLOW_RESULTS)/5_route.odb $(ROUTED_ODB))
+
+finish: route
+	$(call run_stage,finish,$(FINISH_HASH),\
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" clean_finish && \
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish && \
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-gds,\
+	    cp $(FLOW_RESULTS)/6_final.odb $(FINAL_ODB) && \
+	    cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) && \
+	    cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST))
 
 # Every variable the flow resolves, in $(FLOW_WORK)/objects/.../vars.sh
 flow-variables:
