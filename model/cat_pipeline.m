@@ -459,12 +459,12 @@ ruleset slot : slot_t; key : key_t; north : north_t do
       previous       : stages_t;
       pending_before : boolean;
       engine_ready   : boolean;
-      placed   : stage_register_t;
-      entry    : entry_t;
-      found    : boolean;
-      result   : result_t;
-      newest   : count_t;
-      decision : decision_t;
+      placed         : stage_register_t;
+      entry          : entry_t;
+      found          : boolean;
+      result         : result_t;
+      newest         : count_t;
+      decision       : decision_t;
   begin
     before         := window;
     previous       := stages;
@@ -530,9 +530,9 @@ ruleset slot : slot_t; key : key_t; north : north_t do
       decision := decide(memory, window[previous[1].entry].command);
       assert decision = window[previous[1].entry].decision "engine decided on stale memory";
     case EngineWrite:
-      alias decision : window[previous[1].entry].decision do
-        assert reference[decision.location] = decision.word "write of a superseded word";
-        memory[decision.location] := decision.word;
+      alias update : window[previous[1].entry].decision do
+        assert reference[update.location] = update.word "write of a superseded word";
+        memory[update.location] := update.word;
       endalias;
     case TrackedLookup:
       tracked.memory := lookup(memory, tracked.key);

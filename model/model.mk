@@ -39,7 +39,7 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 	@rm -f $@
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) ./$< > $@.part 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT) ./$< > $@.part 2>&1 || status=$$?; \
 	end=$$(date +%s); \
 	if [ $$status -eq 124 ]; then echo "model $*: FAIL, no result within $(MODEL_TIMEOUT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.part; then \
