@@ -29,7 +29,7 @@ all: place
 # Tests
 # ----------------------------------------------------------------------------
 
-pytest:
+pytest: place
 	$(PYTHON) -m pytest -q tests
 
 function:
@@ -42,7 +42,7 @@ checks: place
 	$(PYTHON) tests/check_withdrawn.py
 	openroad -python -exit tests/check_floorplan.py
 
-ci: pytest function place early checks
+ci: function place early checks pytest
 
 test: ci
 

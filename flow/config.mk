@@ -65,23 +65,18 @@ FLOORPLAN_SETTINGS ?= $(PROJECT_ROOT)/flow/floorplan.mk
 include $(FLOORPLAN_SETTINGS)
 
 # ----------------------------------------------------------------------------
-# Clock tree and repair
+# Reports
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/hooks/cts_macro_clocks.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/hooks/post_cts.tcl
-export FLOW_SDC               = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# The SRAM inputs need 50 ps of hold at every corner, which their Liberty
-# holds, and 20 ps more covers the gap to the extracted figures
-export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
+# The stage reports are left out; the project's own scripts and the sign-off
+# run read the saved databases instead.
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
-# Routing and finishing
+# Later stages
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/hooks/route_antennas.tcl
-export SKIP_REPORT_METRICS    = 1
+# Settings of the clock tree and routing stages lie in files of their own, so
+# that a change there redoes only the stages that read them.
+include $(PROJECT_ROOT)/flow/settings/cts.mk
+include $(PROJECT_ROOT)/flow/settings/route.mk

@@ -72,10 +72,10 @@ FLOORPLAN_HASH   := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(LAYO
 PLACE_INPUTS := flow/hooks/post_global_place.tcl flow/scan/stitch_chains.tcl
 PLACE_HASH   := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 
-CTS_INPUTS := flow/hooks/cts_macro_clocks.tcl flow/hooks/post_cts.tcl
+CTS_INPUTS := flow/settings/cts.mk flow/hooks/cts_macro_clocks.tcl flow/hooks/post_cts.tcl
 CTS_HASH   := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 
-ROUTE_INPUTS := flow/hooks/route_antennas.tcl
+ROUTE_INPUTS := flow/settings/route.mk flow/hooks/route_antennas.tcl
 ROUTE_HASH   := $(call content_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
 FINISH_HASH := $(call content_hash,flow/hooks/pdn_layer_rc.tcl,$(ROUTE_HASH))

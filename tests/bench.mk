@@ -2,7 +2,7 @@
 # bench.mk    Verilator build and runs of the testbench
 # ============================================================================
 
-BENCH_DIR      := $(BUILD)/bench
+BENCH_DIR      ?= $(BUILD)/bench
 BENCH_BINARY   := $(BENCH_DIR)/Vatikokan_cat_tb
 BENCH_THREADS  ?= 4
 BENCH_MODELS   := tests/models/fakeram_256x128.sv \
