@@ -8,7 +8,8 @@ Atikokan-CAT Design Review
 The specification was reviewed before design work by reviewers who had only the
 requirements and the specification. They worked concrete cases through it and
 reported only faults that they could show, and the specification was then fixed.
-Rows R2-1 to R2-4 come from a second review of the revised specification. The
+Rows R2-1 to R2-4 come from a second review of the revised specification, and rows
+M-1 and M-2 from the protocol models (the specification, section 13). The
 findings, their fixes and the runs that cover them are listed below.
 
 .. list-table::
@@ -131,6 +132,24 @@ findings, their fixes and the runs that cover them are listed below.
      - medium
      - Indirect accesses wait until the clear has ended.
      - bench runs test=core_reset and test=seed_clear
+   * - M-1
+     - A way that held key A keeps the key after a delete. A later clear location
+       of that way commits {A, role 0} with the forward flag set, so lookups of A
+       miss while a valid copy of A sits in another way of the bucket, until the
+       clear retires.
+     - medium
+     - A clear location forwards only when the old word was valid (role not 0 and
+       not uncorrectable). The write still takes place.
+     - bench run test=roam, ``cat_messages.m`` and ``cat_pipeline.m``
+   * - M-2
+     - An indirect table read always beats an engine read. A stream of AXI table
+       reads takes every idle slot while idle slots are scarce, and a waiting
+       command is held off for as long as the stream lasts.
+     - medium
+     - An indirect table read gives way to a waiting, unblocked engine read when
+       the last read slot went to an indirect read. An engine read slot clears
+       that state, which is held in one register.
+     - bench runs test=axi, phase odd and phase even, ``cat_pipeline.m``
 
 2 Areas found sound
 ===================
@@ -142,6 +161,3 @@ delete followed by an insert, the same-row rule, the throughput and window depth
 the macro pin bands and orientations, the pin counts per edge, the per-stage timing
 at SS, SRAM hold at FF, the 1 ns crossing between the clocks, static IR drop, the
 scan chain lengths and the SLVT allowance.
-
-*Rows for the findings of the protocol models (the specification, section 13) are
-to be added from their runs.*

@@ -407,7 +407,9 @@ Where the order is free, either outcome given is correct.
    * - Indirect table read and update of that row
      - The read is held back by the row rule. It returns the entry as of its read
        slot, which includes each update read before it and none read after it.
-       In one slot an indirect read takes priority over an engine read.
+       In one slot an indirect read takes priority over an engine read, except
+       that it gives way to a waiting engine read when the previous read slot
+       went to an indirect read.
    * - Tunnel write and lookup of that tunnel
      - The write takes the tunnel stage of a slot in which no lookup was captured,
        so no lookup meets it at that stage. Lookups whose tunnel read comes after

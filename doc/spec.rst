@@ -324,6 +324,12 @@ the lookup a miss. The lookup key is compared with the entries already present
 between E4 and E5, and only the entry committed at the lookup's E5 is compared
 between E5 and E6.
 
+The forward flag is set for every update that changes an entry, except a clear
+location whose old word was not valid (role 0 or uncorrectable). Such a clear is
+still written but is never forwarded. An empty way keeps the key of its last
+delete or expiry, and a forwarded clear of it would make lookups of that key miss
+while a valid copy sits in another way of the bucket, until the clear retires.
+
 4.3 Slots and arbitration
 -------------------------
 
@@ -334,11 +340,19 @@ The owner of an idle slot t is the first of the following:
 1. Write. The oldest update, by read slot, that changes an entry, that has not
    been written and whose read slot s satisfies s + 5 <= t. At t = s + 5 the
    decision is taken in the same cycle from the E5 registers.
-2. Indirect table read. A pending AXI table read, unless blocked by the row rule.
+2. Indirect table read. A pending AXI table read, unless blocked by the row rule,
+   or unless the last read slot went to an indirect table read and an engine read
+   (item 3) can take this slot.
 3. Engine read. The oldest accepted command that has not been read, unless blocked
    by the row rule. A command accepted at edge a can be read in slot a + 1 or later.
    Commands with an invalid opcode or role are read too, and their read is ignored.
 4. Nothing.
+
+One register of the engine records whether the last read slot went to an indirect
+table read. An indirect table read slot sets it, and an engine read slot or a core
+reset clears it. Write, clear and empty slots leave it unchanged. An indirect table read therefore gives
+way to a waiting engine read at most once before it is issued, and a stream of AXI
+table reads cannot hold commands off while idle slots are scarce.
 
 A read with rows (r0, r1) is blocked in slot t by any earlier update V whose
 bank-0 row equals r0 or whose bank-1 row equals r1 and that is still unwritten at
@@ -449,8 +463,12 @@ case are listed below.
      - age reduced by the step
      - aged
    * - clear location
-     - word correctable
+     - word correctable, role not 0
      - key kept, all other fields set to 0, forwarded from the window
+     - cleared
+   * - clear location
+     - word correctable, role 0
+     - key kept, all other fields set to 0, window entry not forwarded
      - cleared
    * - clear location
      - word uncorrectable
@@ -876,5 +894,40 @@ ways instead of four, and a bounded number of commands. They leave out the hashe
 (keys are given their rows directly), the SEC-DED code and error injection, the
 tunnel table, the counters and AXI registers, resets and the table clear.
 
-*To be completed from the model runs: states explored and run time of each model,
-what each found, and the decisions it settled.*
+Both models pass with the rules of sections 4.2 and 4.3. A run of ``make model``
+with Rumur 2025.02.02 on four threads gave the figures below. The run time is that
+of the compiled checker and leaves out generation and compilation.
+
+==================  ===============  ============  ========  ==============
+Model               States explored  Rules fired   Run time  Result
+==================  ===============  ============  ========  ==============
+``cat_messages.m``  4,435,793        8,511,145     72 s      no error found
+``cat_pipeline.m``  9,135,508        33,113,668    102 s     no error found
+==================  ===============  ============  ========  ==============
+
+The models found two faults in the earlier protocol. Each model was run again with
+one of the two rules taken out, and each such run stopped at the check listed
+below.
+
+==================  =================================  ==========================================  ===============  ========
+Model               Rule taken out                     Failed check                                States explored  Run time
+==================  =================================  ==========================================  ===============  ========
+``cat_messages.m``  clear forwards a valid word only   every lookup returns the last effective     32,699           < 1 s
+                                                       update
+``cat_pipeline.m``  clear forwards a valid word only   lookup returned a wrong entry               496,637          4 s
+``cat_pipeline.m``  indirect read gives way            command starved of idle slots               2,828,306        25 s
+==================  =================================  ==========================================  ===============  ========
+
+The first fault breaks the data property. A way that held key A keeps A after its
+delete. A clear location of that way committed {A, role 0} with the forward flag
+set, so lookups of A missed while a valid copy of A stood in another way of the
+bucket, until the clear retired. The clear is still written, but it is now
+forwarded only when the old word was valid (section 4.2).
+
+The second fault breaks freedom from deadlock. With the fixed priority of indirect
+table reads over engine reads, back-to-back indirect reads took every idle slot
+while a command waited, and the command passed the model's bound of eight idle
+slots without a read. Only the pipeline model can find it, because the message
+model gives memory slots to any ready requester in any order. An indirect table
+read now gives way to a waiting engine read when the last read slot went to an
+indirect read (section 4.3).

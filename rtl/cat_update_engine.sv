@@ -143,6 +143,8 @@ module cat_update_engine #(
     logic [INDEX_WIDTH-1:0] write_index;
     logic                   write_wanted;
     logic                   indirect_ready;
+    logic                   read_ready;
+    logic                   indirect_last;
     logic                   arm_seen;
     logic                   arm_event;
     logic                   status_clock;
@@ -361,16 +363,17 @@ module cat_update_engine #(
             end
         end
 
-        // A damaged word is cleared to all zeros and kept out of forwarding,
-        // because its key cannot be trusted.
+        // Only a valid word is forwarded. A damaged key cannot be trusted, and an
+        // empty way still holds the key of its last delete, which would hide a
+        // live copy of that key in another way until the write retires.
         if (opcode == CLEAR_LOCATION) begin
             changes  = 1'b1;
             new_bank = named_bank;
             new_way  = named_way;
             new_data = {60'd0, addressed_data[59:0]};
+            forward  = !addressed_uncorrectable && addressed_data[61:60] != 2'd0;
             outcome  = CLEARED;
             if (addressed_uncorrectable) begin
-                forward  = 1'b0;
                 new_data = '0;
             end
         end
@@ -381,12 +384,25 @@ module cat_update_engine #(
     // ----------------------------------------------------------------------------
 
     // The update decided in this cycle may take this slot for its own write.
+    // An indirect read gives way to a ready engine read when the last read slot
+    // went to an indirect read, so AXI reads cannot hold commands off.
     assign slot_idle      = !lookup_e0 && !clear_running && !core_reset;
     assign write_wanted   = committed_valid || (engine_read_e5 && changes);
     assign indirect_ready = indirect_pending && !indirect_blocked;
+    assign read_ready     = queued_valid && !queued_blocked;
     assign grant_write    = slot_idle && write_wanted;
-    assign grant_indirect = slot_idle && !write_wanted && indirect_ready;
-    assign grant_read     = slot_idle && !write_wanted && !indirect_ready && queued_valid && !queued_blocked;
+    assign grant_indirect = slot_idle && !write_wanted && indirect_ready && !(indirect_last && read_ready);
+    assign grant_read     = slot_idle && !write_wanted && read_ready && !(indirect_ready && !indirect_last);
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            indirect_last <= 1'b0;
+        end else if (grant_indirect) begin
+            indirect_last <= 1'b1;
+        end else if (grant_read) begin
+            indirect_last <= 1'b0;
+        end
+    end
 
     // The oldest committed update goes first. Otherwise the write, if any, is
     // the update decided in this cycle.
