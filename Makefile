@@ -24,13 +24,17 @@ all: place
 -include tests/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/picture.mk
+-include tests/targets.mk
 
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
+# Tests marked signoff_stage need the routed block and the sign-off run, and
+# run under the signoff target.
 pytest: place
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests -m "not signoff_stage"
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
@@ -38,9 +42,12 @@ function:
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
+# The bump feed points of the sign-off IR run are committed beside the
+# configuration, and must equal those that the floorplan stage derives.
 checks: place
 	$(PYTHON) tests/check_withdrawn.py
 	openroad -python -exit tests/check_floorplan.py
+	cmp $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml
 
 ci: function place early checks pytest
 
@@ -50,8 +57,14 @@ test: ci
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF)
+# The whole sign-off of the routed block, then the project's own checks on it.
+# Each part runs whatever the one before gave, and any failure fails the target.
+signoff: finish
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory targets-final scan-shift || status=1; \
+	SIGNOFF_STAGES_REQUIRED=1 $(PYTHON) -m pytest -q -rs tests -m signoff_stage || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -869,6 +869,58 @@ E8 to E9, E9 to E10    result assembly, wire to the east edge                   
 The macro pins need 50 ps of hold at all corners, which takes two to five delay
 buffers per macro input at FF. Each channel keeps room for them.
 
+12.4 Clock tree targets
+-----------------------
+
+Skew is the spread of propagated arrival times over every register and macro
+clock pin of one clock, without derates, at SS and at FF. It is held to 100 ps,
+a tenth of the core period, which the stage budget's margin of at least 350 ps
+covers. Parasitics are estimated from placement at the clock tree stage and
+extracted from the routing after it.
+
+The ``axi_clk`` and ``clk`` trees share no buffer, so a crossing path sees the
+difference of their insertion delays as skew. It is measured as the mean arrival
+of ``axi_clk`` minus the mean arrival of ``clk`` over the registers that exchange
+data between the clocks. One direction loses the difference from its setup,
+which has 1 ns less 30 ps of uncertainty and short logic, so setup does not
+bind. The other direction loses it from its hold margin, which for a direct path
+between two SDFHx1 flops (20 ps clock slew, 1.44 fF load) is the derated clock
+to output less the hold requirement and the 8 ps of hold uncertainty. The
+difference is held within that margin, so that it adds no hold buffer to a
+crossing path. The 5% derates apply to both insertion delays in full, because
+no clock path is shared, and hold repair covers that part in any case. The
+margins follow from the kit's Liberty (SEQ LVT, 220123) as listed below.
+
+======  ======================  ================  ===========  ======
+Corner  Clock to QN, derated    Hold requirement  Uncertainty  Margin
+======  ======================  ================  ===========  ======
+SS      59.2 ps                 3.4 ps            8 ps         47 ps
+FF      31.0 ps                 5.6 ps            8 ps         17 ps
+======  ======================  ================  ===========  ======
+
+The targets that the project's own scripts hold are listed below. Each script
+prints one line for each target and exits non-zero on a miss or on a figure that
+it cannot measure.
+
+=============================================  ============================  ================================
+Figure                                         Limit                         Script
+=============================================  ============================  ================================
+SLVT cells as a share of standard cells        at most 28%                   ``tests/targets/check_targets.py``
+Utilization at floorplan                       53% +/- 0.5 points            ``tests/targets/check_targets.py``
+Die width to height                            1.6 +/- 0.01                  ``tests/targets/check_targets.py``
+Die outline after floorplan                    unchanged                     ``tests/targets/check_targets.py``
+Skew of ``clk`` and of ``axi_clk``, SS and FF  at most 100 ps                ``tests/targets/check_targets.py``
+Insertion delay of each clock, SS and FF       recorded                      ``tests/targets/check_targets.py``
+Mean ``axi_clk`` minus ``clk`` arrival at the  within 47 ps at SS and        ``tests/targets/check_targets.py``
+crossing registers                             17 ps at FF
+Power of each table macro in the IR run        at least 2.5 mW               ``tests/targets/check_macro_power.py``
+Power of the tunnel macro in the IR run        at least 1.5 mW               ``tests/targets/check_macro_power.py``
+Scan shift through chains 0 to 7               no bit lost or misplaced,     ``tests/scan/scan_shift.py``
+                                               every scan flop in a chain
+=============================================  ============================  ================================
+
+The clock targets are held from the clock tree stage on.
+
 13 Protocol models
 ==================
 

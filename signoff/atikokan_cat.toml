@@ -2,7 +2,7 @@
 # atikokan_cat.toml    Sign-off configuration of the flat block
 # ============================================================================
 
-include  = "signoff/atikokan_cat.limits.toml"
+include  = ["signoff/atikokan_cat.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
