@@ -37,7 +37,7 @@ pytest: place
 	$(PYTHON) -m pytest -q tests -m "not signoff_stage"
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early

@@ -251,6 +251,7 @@ task automatic table_read_check(input logic bank, input logic [7:0] row, input l
     write_register(ADDR_IND_ADDR, {21'd0, way, bank, row});
     start_indirect(1'b0, 1'b0, RESP_OKAY);
     bench.note_location_read(bank, row, way);
+    bench.note_indirect_read();
     check_table_word(bench.table_word[bank][way][row], $sformatf("table bank %0d row %0d way %0d", bank, row, way));
 endtask
 

@@ -110,6 +110,7 @@ class cat_model extends cat_codec;
     logic              last_update_bank;
     logic [7:0]        last_update_row;
     logic [1:0]        last_update_way;
+    longint            last_read_slot = -1000;
 
     // Clear and reset tracking
     bit           core_in_reset;
@@ -133,6 +134,12 @@ class cat_model extends cat_codec;
     logic [127:0] indirect_word;
     longint       indirect_slot;
 
+    // Owner of the last read slot, and indirect reads taken ahead of a ready command
+    bit           last_read_indirect;
+    int           indirect_reads_passed;
+    int           engine_reads;
+    int           indirect_reads;
+
     // Result statistics
     int           latency_min      = 1000;
     int           latency_max      = 0;
@@ -149,6 +156,8 @@ class cat_model extends cat_codec;
     bit           trace_enabled;
     logic [59:0]  trace_key;
     bit           trace_lookup [longint];
+    int           trace_hits;
+    int           trace_misses;
     longint       trace_read_slot [$];
     longint       trace_write_slot [$];
 
@@ -207,6 +216,8 @@ class cat_model extends cat_codec;
         clear_saw_low     = 1'b0;
         indirect_known    = 1'b0;
         indirect_done     = 1'b0;
+        last_read_indirect    = 1'b0;
+        indirect_reads_passed = 0;
         for (int i = 0; i < 4; i++)
             occupancy_history[i] = 0;
     endfunction
@@ -225,6 +236,10 @@ class cat_model extends cat_codec;
         clear_first_miss_edge = NEVER;
         trace_enabled      = 1'b0;
         trace_key          = '0;
+        trace_hits         = 0;
+        trace_misses       = 0;
+        engine_reads       = 0;
+        indirect_reads     = 0;
         ready_low_since    = 0;
         reset_axi_images();
         reset_core_model();
@@ -301,7 +316,7 @@ class cat_model extends cat_codec;
                 word    = decoded.data;
                 usable  = !decoded.uncorrectable;
                 pending = pending_update(b[0], rows[b], w[1:0]);
-                if (pending >= 0) begin
+                if (pending >= 0 && updates[pending].forward) begin
                     word   = updates[pending].data;
                     usable = 1'b1;
                 end
@@ -352,8 +367,13 @@ class cat_model extends cat_codec;
         end
         expected_lookups.push_back(entry);
         model_count[CNT_LOOKUPS]++;
-        if (trace_enabled && key == trace_key)
+        if (trace_enabled && key == trace_key) begin
             trace_lookup[edge_number] = 1'b1;
+            if (hit)
+                trace_hits++;
+            else
+                trace_misses++;
+        end
     endfunction
 
     function logic [63:0] tunnel_at(input logic [7:0] index, input longint at_edge, output bit either);
@@ -516,6 +536,7 @@ class cat_model extends cat_codec;
         update.id              = queued.id;
         update.sequence_number = queued.command[143:134];
         update.read_slot       = edge_number;
+        last_read_slot         = edge_number;
         update.row0            = queued.row0;
         update.row1            = queued.row1;
         update.changes         = 1'b0;
@@ -635,13 +656,13 @@ class cat_model extends cat_codec;
                 update.way     = queued.command[133:132];
                 update.changes = 1'b1;
                 update.outcome = OUT_CLEARED;
-                if (decoded[update.bank][update.way].uncorrectable) begin
-                    update.data    = '0;
-                    update.forward = 1'b0;
-                end else begin
-                    update.data        = '0;
-                    update.data[59:0]  = entry_key(decoded[update.bank][update.way].data);
-                end
+                update.data    = '0;
+                if (!decoded[update.bank][update.way].uncorrectable)
+                    update.data[59:0] = entry_key(decoded[update.bank][update.way].data);
+
+                // An empty way keeps the key of its delete, so forwarding it would hide a live copy elsewhere
+                update.forward = !decoded[update.bank][update.way].uncorrectable &&
+                                 entry_role(decoded[update.bank][update.way].data) != ROLE_EMPTY;
             end
             default: update.outcome = OUT_INVALID;
         endcase
@@ -664,7 +685,7 @@ class cat_model extends cat_codec;
             window_release[update.id] = edge_number + 6;
         end
         updates.push_back(update);
-        if (trace_enabled && image[59:0] == trace_key && update.changes)
+        if (trace_enabled && entry_key(update.data) == trace_key && update.changes)
             trace_read_slot.push_back(edge_number);
     endfunction
 
@@ -686,8 +707,17 @@ class cat_model extends cat_codec;
             trace_write_slot.push_back(edge_number);
     endfunction
 
+    function void note_indirect_read();
+        last_read_indirect = 1'b1;
+        indirect_reads++;
+    endfunction
+
+    // Writes first, then an indirect read, except that an indirect read gives way to a ready command when it
+    // also took the last read slot.
     function void run_idle_slot();
         int oldest;
+        bit indirect_ready;
+        bit read_ready;
         oldest = -1;
         foreach (updates[i])
             if (oldest < 0 && updates[i].changes && !updates[i].written && updates[i].read_slot + 5 <= edge_number)
@@ -696,16 +726,29 @@ class cat_model extends cat_codec;
             write_update(oldest);
             return;
         end
-        if (indirect_known && !indirect_done && !row_blocked(indirect_row, indirect_row, edge_number)) begin
+
+        indirect_ready = indirect_known && !indirect_done && !row_blocked(indirect_row, indirect_row, edge_number);
+        read_ready     = command_queue.size() != 0 && command_queue[0].accept_edge + 1 <= edge_number &&
+                         !row_blocked(command_queue[0].row0, command_queue[0].row1, edge_number);
+        if (indirect_ready && !(last_read_indirect && read_ready)) begin
             indirect_done = 1'b1;
             indirect_word = table_word[indirect_bank][indirect_way][indirect_row];
             indirect_slot = edge_number;
             note_location_read(indirect_bank, indirect_row, indirect_way);
+            note_indirect_read();
+            if (read_ready)
+                indirect_reads_passed++;
+            if (indirect_reads_passed > 1)
+                report_failure($sformatf("command accepted at edge %0d waited behind %0d indirect reads",
+                                         command_queue[0].accept_edge, indirect_reads_passed));
             return;
         end
-        if (command_queue.size() != 0 && command_queue[0].accept_edge + 1 <= edge_number &&
-            !row_blocked(command_queue[0].row0, command_queue[0].row1, edge_number))
+        if (read_ready) begin
+            last_read_indirect    = 1'b0;
+            indirect_reads_passed = 0;
+            engine_reads++;
             decide_command(command_queue.pop_front());
+        end
     endfunction
 
     function int window_occupancy(input longint after_edge);

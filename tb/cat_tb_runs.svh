@@ -246,6 +246,16 @@ task automatic run_saturation();
     if (bench.transfers - accepted_before != 20)
         bench.report_failure($sformatf("only %0d of 20 commands accepted", bench.transfers - accepted_before));
     wait_cycles(100);
+
+    // 65,600 lookups take the counts past 16 bits
+    step("lookup counter carries into its upper half");
+    bench.watchdog_edges = bench.edge_number + 80000;
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    while (bench.model_count[CNT_LOOKUPS] < 32'h0001_0040)
+        wait_cycles(64);
+    quiesce();
+    check_counters();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -255,8 +265,16 @@ endtask
 task automatic run_roam();
     logic [59:0] others [$];
     logic [59:0] roaming;
+    logic [59:0] returning;
+    logic [59:0] twin;
     logic [1:0]  roles [4];
     logic [7:0]  tunnels [4];
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+    logic        deleted_bank;
+    logic [7:0]  deleted_row;
+    logic [1:0]  deleted_way;
 
     start_run(15000);
     tunnel_write(8'd2, 64'h0000_0002_A2A2_0002);
@@ -309,6 +327,49 @@ task automatic run_roam();
         bench.send(bench.rerole_command(others[i % 11], 2'(1 + bench.random_below(3)), 8'(bench.random_below(10)), 16'(1 + bench.random_below(4))));
     wait_engine_idle();
     wait_cycles(40);
+
+    step("key reinserted beside its deleted way");
+    returning = bench.key_apart(bench.client_keys);
+    twin      = bench.sibling_key(returning, 0);
+    bench.insert_client(twin, ROLE_LOCAL, 8'd7);
+    bench.insert_client(returning, ROLE_ANCHOR, 8'd2);
+    wait_engine_idle();
+    location_of(returning, deleted_bank, deleted_row, deleted_way);
+    bench.send(bench.delete_command(returning));
+    bench.send(bench.delete_command(twin));
+    wait_engine_idle();
+    bench.send(bench.insert_command(bench.random_entry(returning, ROLE_FOREIGN, 8'd9)));
+    wait_engine_idle();
+    location_of(returning, bank, row, way);
+    if (bank == deleted_bank && way == deleted_way)
+        bench.report_failure("bench: the key went back into its deleted way");
+
+    // The cleared way still holds the key with role 0, so lookups must keep hitting the live copy.
+    step("clear location of the deleted way under lookups");
+    @(posedge clk);
+    bench.trace_read_slot.delete();
+    bench.trace_write_slot.delete();
+    bench.trace_lookup.delete();
+    bench.trace_hits       = 0;
+    bench.trace_misses     = 0;
+    bench.trace_key        = returning;
+    bench.trace_enabled    = 1'b1;
+    bench.focus_key        = returning;
+    bench.focus_enabled    = 1'b1;
+    bench.traffic_period   = 3;
+    bench.traffic_idle_run = 1;
+    wait_cycles(12);
+    bench.send(bench.clear_location_command(deleted_bank, deleted_row, deleted_way));
+    wait_engine_idle();
+    wait_cycles(20);
+    check_lookup_trace();
+    if (bench.trace_misses != 0 || bench.trace_hits < 10)
+        bench.report_failure($sformatf("bench: %0d hits and %0d misses expected for the reinserted key", bench.trace_hits, bench.trace_misses));
+    bench.trace_enabled = 1'b0;
+    bench.focus_enabled = 1'b0;
+    quiesce();
+    table_read_check(deleted_bank, deleted_row, deleted_way);
+    table_read_check(bank, row, way);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -409,6 +470,26 @@ task automatic run_core_reset();
     bench.traffic_mode = TRAFFIC_PERIODIC;
     wait_cycles(100);
     tunnel_read_check(8'd4);
+
+    // The shortest reset allowed, two axi_clk cycles, ends before the read would reach its decision.
+    step("short core reset right after an engine read");
+    bench.client_keys.delete();
+    bench.insert_clients(4, 8);
+    bench.lookup_pool = bench.client_keys;
+    wait_engine_idle();
+    wait_cycles(20);
+    bench.read_reset_length = 4;
+    bench.read_reset_offset = 1;
+    bench.send(bench.rerole_command(bench.client_keys[0], ROLE_FOREIGN, 8'd6, 16'd3));
+    wait (rst_n === 1'b0);
+    $display("core reset first sampled at clk edge %0d, read slot %0d", bench.edge_number + 1, bench.last_read_slot);
+    wait (rst_n === 1'b1);
+    wait_cycles(6);
+    check_command_status();
+    wait_ready(CLEAR_CYCLES + 100);
+    check_command_status();
+    quiesce();
+    check_counters();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -502,6 +583,7 @@ task automatic run_ecc();
     logic        second_bank;
     logic [7:0]  second_row;
     logic [1:0]  second_way;
+    logic [59:0] group [$];
 
     start_run(15000);
     setup_tunnels(8);
@@ -596,6 +678,49 @@ task automatic run_ecc();
     quiesce();
     location_of(keys[3], bank, row, way);
     table_read_check(bank, row, way);
+
+    // Siblings share both rows, so they fill bank 0 ways 0 to 2 of one row in order.
+    step("single flip in bank 0 way 2");
+    keys.push_back(bench.key_far(keys));
+    for (int i = 0; i < 3; i++)
+        group.push_back(i == 0 ? keys[6] : bench.sibling_key(keys[6], i));
+    bench.lookup_pool  = group;
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.insert_client(group[0], ROLE_LOCAL, 8'd1);
+    bench.insert_client(group[1], ROLE_ANCHOR, 8'd2);
+    wait_engine_idle();
+    arm_injection(7'd90, 7'd0, 1'b0);
+    bench.insert_client(group[2], ROLE_FOREIGN, 8'd3);
+    wait_engine_idle();
+    wait_cycles(40);
+    quiesce();
+    location_of(group[2], bank, row, way);
+    if (bank != 1'b0 || way != 2'd2)
+        bench.report_failure($sformatf("bench: third sibling in bank %0d way %0d", bank, way));
+    table_read_check(bank, row, way);
+
+    step("check byte and double flip with bit B 127 in bank 0 way 3");
+    keys.push_back(bench.key_far(keys));
+    group.delete();
+    for (int i = 0; i < 4; i++)
+        group.push_back(i == 0 ? keys[7] : bench.sibling_key(keys[7], i));
+    bench.lookup_pool  = group;
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    for (int i = 0; i < 4; i++)
+        bench.insert_client(group[i], 2'(1 + i % 3), 8'(i));
+    wait_engine_idle();
+    quiesce();
+    location_of(group[3], bank, row, way);
+    if (bank != 1'b0 || way != 2'd3)
+        bench.report_failure($sformatf("bench: fourth sibling in bank %0d way %0d", bank, way));
+    table_read_check(bank, row, way);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    arm_injection(7'd20, 7'd127, 1'b1);
+    bench.send(bench.rerole_command(group[3], ROLE_ANCHOR, 8'd5, 16'd2));
+    wait_engine_idle();
+    wait_cycles(40);
+    quiesce();
+    table_read_check(bank, row, way);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -689,6 +814,13 @@ endtask
 // axi
 // ----------------------------------------------------------------------------
 
+function automatic bit row_of_movers(input logic [59:0] movers [$], input logic [7:0] row);
+    foreach (movers[i])
+        if (bench.row_of(movers[i], 0) == row || bench.row_of(movers[i], 1) == row)
+            return 1'b1;
+    return 1'b0;
+endfunction
+
 task automatic run_axi();
     logic [31:0] value;
     logic [1:0]  response;
@@ -698,6 +830,11 @@ task automatic run_axi();
     longint      indirect_end;
     longint      seed_write_start;
     logic [11:0] unmapped [10];
+    logic [59:0] movers [$];
+    longint      handshake_before;
+    int          reads_before;
+    int          indirect_before;
+    bit          stream_running;
 
     start_run(15000);
 
@@ -843,6 +980,68 @@ task automatic run_axi();
     bench.indirect_known = 1'b0;
     $display("indirect read of row %0d took slot %0d", row, bench.indirect_slot);
     check_table_word(bench.indirect_word, "indirect read after a pending write");
+
+    // Idle slots come one at a time and only while the core is known to hold an indirect read, so without
+    // the give-way rule every one of them would go to the AXI side.
+    step("indirect reads give way to waiting commands");
+    quiesce();
+    movers = bench.client_keys[10:15];
+    bench.lookup_pool       = movers;
+    bench.known_key_percent = 100;
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    foreach (movers[i])
+        bench.send(bench.rerole_command(movers[i], 2'(1 + i % 3), 8'(i), 16'(1 + i)));
+    reads_before    = bench.engine_reads;
+    indirect_before = bench.indirect_reads;
+    stream_running  = 1'b1;
+    fork
+        begin
+            for (int i = 0; i < 10; i++) begin
+                row = 8'(bench.random64());
+                while (row_of_movers(movers, row))
+                    row = 8'(bench.random64());
+                bank = 1'(i);
+                way  = 2'(i >> 1);
+                write_register(ADDR_IND_ADDR, {21'd0, way, bank, row});
+                handshake_before = axi_write_handshake_edge;
+                fork
+                    start_indirect(1'b0, 1'b0, RESP_OKAY);
+                    begin
+                        wait (axi_write_handshake_edge != handshake_before);
+                        wait_cycles(16);
+                        bench.indirect_bank  = bank;
+                        bench.indirect_row   = row;
+                        bench.indirect_way   = way;
+                        bench.indirect_done  = 1'b0;
+                        bench.indirect_known = 1'b1;
+                    end
+                join
+                if (!bench.indirect_done)
+                    bench.report_failure("indirect read answered before the bench gave it a slot");
+                bench.indirect_known = 1'b0;
+                check_table_word(bench.indirect_word, $sformatf("indirect read %0d of the stream", i));
+            end
+            stream_running = 1'b0;
+        end
+        while (stream_running) begin
+            if (bench.indirect_known && !bench.indirect_done) begin
+                bench.lookup_script.push_back('{1'b0, '0});
+                wait_cycles(6 + bench.random_below(4));
+            end else begin
+                @(posedge clk);
+            end
+        end
+    join
+    $display("stream of %0d indirect reads let %0d commands through", bench.indirect_reads - indirect_before,
+             bench.engine_reads - reads_before);
+    if (bench.engine_reads - reads_before != movers.size())
+        bench.report_failure($sformatf("only %0d of %0d commands read during the indirect stream",
+                                 bench.engine_reads - reads_before, movers.size()));
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_engine_idle();
+    check_command_status();
 
     step("armed flag in STATUS");
     quiesce();

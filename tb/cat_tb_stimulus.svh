@@ -43,6 +43,8 @@ class cat_stimulus extends cat_model;
 
     int            core_reset_remaining = 0;
     int            axi_reset_remaining  = 0;
+    int            read_reset_length    = 0;
+    int            read_reset_offset    = 1;
     bit            read_at_core_release = 1'b0;
     bit            read_at_axi_release  = 1'b0;
     logic [11:0]   release_read_address = '0;
@@ -286,6 +288,12 @@ endtask
 // Resets, lookups and commands change together at the falling edge, so one block sets all of them.
 always @(negedge clk) begin : drivers
     scripted_lookup_t scripted;
+
+    // Core reset first sampled at a chosen edge after an engine read slot
+    if (bench.read_reset_length > 0 && bench.last_read_slot + bench.read_reset_offset - 1 == bench.edge_number) begin
+        bench.core_reset_remaining = bench.read_reset_length;
+        bench.read_reset_length    = 0;
+    end
 
     if (bench.core_reset_remaining > 0) begin
         rst_n = 1'b0;
