@@ -2,13 +2,61 @@
 # post_cts.tcl    SRAM clocks on the register tree, timing repair
 # ============================================================================
 
+# Port budgets count from the mean register arrival, so the SDC is read again
+# with propagated clocks. SDC_FILE is unset by the time this hook runs.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set block         [ord::get_db_block]
+set clock_buffer  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Mean slow-corner clock arrival at the registers of one clock
+proc mean_register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clocked register found on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net whose driver is closest to the pin,
-# among the leaves of the net it was taken from.
-set block [ord::get_db_block]
+# Each SRAM clock pin gets a buffer of its own beside the pin, so that the long
+# stub from the tree sees one buffer input and the pin sees a sharp edge. The
+# buffer is fed from the net one level above the nearest register leaf that the
+# root feeds through buffers alone (never behind a clock gate). On the leaf
+# itself the stub put the SRAMs about 60 ps after the registers, and higher up
+# the stubs slowed whole subtrees.
+proc buffered_from {net root_name} {
+  while {[$net getName] ne $root_name} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set register_latency [mean_register_latency clk]
+puts [format "clk register latency, mean at the slow corner: %.1f ps" $register_latency]
+
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name root_name
   set inst [$block findInst $inst_name]
@@ -21,16 +69,18 @@ foreach entry $::macro_clock_pins {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
     set has_register 0
-    set driver       NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isCore]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isCore]} {
         set has_register 1
+        break
       }
     }
-    if {!$has_register || $driver eq "NULL"} {
+    if {!$has_register || ![buffered_from $net $root_name]} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -40,36 +90,70 @@ foreach entry $::macro_clock_pins {
       set best_net      $net
     }
   }
-  $pin connect $best_net
-  puts [format "%-40s on %-40s %6.1f um" $inst_name [$best_net getName] \
-    [expr {$best_distance / 1000.0}]]
+  if {$best_net eq "NULL"} {
+    error "no leaf net of $root_name found for $inst_name"
+  }
+
+  set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$index]
+  set net    [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set parent [[[[$best_net getFirstOutput] getInst] findITerm A] getNet]
+  [$buffer findITerm A] connect $parent
+
+  # Beside the pin, in the channel that the pin faces
+  set box    [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  $buffer setLocation [expr {$pin_x < $center ? $pin_x - 4000 : $pin_x + 1000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  estimate_parasitics -placement
+  puts [format "%-32s on %-34s %6.1f um  %6.1f ps" $inst_name [$parent getName] \
+    [expr {$best_distance / 1000.0}] [get_property [get_pins $inst_name/clk] arrival_max_rise]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Constraints after the tree
+# Balance of axi_clk to clk
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean register arrival, so the SDC is read again
-# with propagated clocks. SDC_FILE is unset by the time this hook runs.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+# Every axi_clk edge falls on a clk edge, and paths between the two clocks are
+# timed in one cycle of clk. The axi_clk tree is shorter, so buffers are added
+# at its root until its registers' mean arrival reaches that of clk.
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Latency at the crossing registers
-# ----------------------------------------------------------------------------
-
-foreach clock {clk axi_clk} {
-  report_clock_skew -clock $clock
+set register_latency [mean_register_latency clk]
+set axi_port [$block findBTerm axi_clk]
+set axi_box  [[lindex [$axi_port getBPins] 0] getBBox]
+set port_x   [expr {([$axi_box xMin] + [$axi_box xMax]) / 2}]
+set port_y   [expr {[$axi_box yMin] - 3000}]
+for {set stage 0} {$stage < 8} {incr stage} {
+  set axi_latency [mean_register_latency axi_clk]
+  puts [format "axi_clk mean %.1f ps, clk mean %.1f ps, %d root buffers" $axi_latency $register_latency $stage]
+  if {$axi_latency >= $register_latency - 10.0} {
+    break
+  }
+  set root_net [$axi_port getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$root_net getName] \
+    -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}]] \
+    -buffer_name axi_clk_delay_$stage -net_name axi_clk_delayed_$stage
+  estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
+# Shift paths between neighbouring flops on different leaves, and the SRAM
+# inputs with their 50 ps of hold, take several thousand delay buffers, more
+# than the resizer's default share of the instance count.
 repair_design
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

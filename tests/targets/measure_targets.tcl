@@ -110,6 +110,9 @@ if {$::env(TARGET_PARASITICS) eq "extracted"} {
         }
     }
 } else {
+    # The flow estimates clock wires on M5, where the tree is routed, and not
+    # at the platform's default of 51 ohm/um
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
