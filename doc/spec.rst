@@ -552,7 +552,10 @@ a rising edge of ``clk``. No clock is asynchronous and the block contains no
 synchronizer. Paths between the two clocks are ordinary timed paths with 1 ns of
 setup, and the sign-off configuration lists the pair as related clocks. The
 ``axi_clk`` tree is balanced to the insertion delay of the ``clk`` tree at the
-registers that cross.
+registers that cross. After the trees are built, buffers are added at the
+``axi_clk`` root until the mean arrival at its registers reaches that of ``clk``.
+Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the
+``clk`` tree one level above the nearest ungated register leaf.
 
 8.2 Crossing events
 -------------------
@@ -702,8 +705,13 @@ the value that comes nearest to 50,000 placed cells. No logic is added to reach 
 size. If the count is still off at the chosen depth, the planned size is corrected
 in this specification.
 
-*To be filled from the first synthesis and placement record: mapped and placed
-cell counts and the chosen WINDOW_DEPTH.*
+The first synthesis mapped 27,449 cells at ``WINDOW_DEPTH`` 8 and 31,252 at 12
+(run record "First placements"). Depth 12, the top of the range, comes nearest to
+50,000 and was chosen. Placed at depth 12, the design has 31,083 standard cells
+without taps. The clock trees and hold repair bring it to 44,184 standard cells
+(run record "First clock trees"), of which 11,736 are hold buffers, more than
+estimated above because the hold margin of 20 ps also binds the direct
+flop-to-flop paths of the scan chains.
 
 10 Floorplan
 ============
