@@ -104,7 +104,8 @@ source $::env(TARGET_SET_RC)
 if {$::env(TARGET_PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file $::env(TARGET_RCX_RULES)
     foreach net [get_nets -of_objects [all_registers -clock_pins]] {
-        set db_net [$block findNet [get_full_name $net]]
+        # The network's own handle, because names with brackets miss in findNet
+        set db_net [sta::sta_to_db_net $net]
         if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} {
             error "clock net [get_full_name $net] has no routing to extract"
         }
