@@ -26,6 +26,7 @@ all: place
 -include flow/flow.mk
 -include flow/picture.mk
 -include tests/targets.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -59,7 +60,7 @@ test: ci
 
 # The whole sign-off of the routed block, then the project's own checks on it.
 # Each part runs whatever the one before gave, and any failure fails the target.
-signoff: finish
+signoff: eco
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory targets-final scan-shift || status=1; \

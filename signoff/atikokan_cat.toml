@@ -8,10 +8,15 @@ patience = 4
 
 related_clocks = [["clk", "axi_clk"]]
 
+# The signed-off layout is the ECO stage's. The ECO stage itself reads the
+# parasitics of a run on the finished block, made with -D layout=final.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/results/asap7/atikokan_cat/base/6_final.odb"
-gds   = "build/flow/results/asap7/atikokan_cat/base/6_final.gds"
+odb   = "build/flow/$layout.odb"
+gds   = "build/flow/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -211,10 +211,18 @@ def test_placed_targets(tmp_path):
 @pytest.mark.signoff_stage
 @pytest.mark.parametrize("stage", ["cts", "final"])
 def test_later_stage_targets(stage, later_stage_file, tmp_path):
-    database = later_stage_file(FLOW_WORK / f"{stage}.odb", f"make {'finish' if stage == 'final' else stage}")
+    # The signed-off block is the ECO stage's, timed on the sign-off run's SPEF
+    if stage == "final":
+        database = later_stage_file(FLOW_WORK / "eco.odb", "make eco")
+        spef = later_stage_file(PROJECT_ROOT / "build" / "signoff" / "atikokan_cat" / "parasitics" / "SS.spef",
+                                "the sign-off run")
+        extra = ["--spef", spef.parent]
+    else:
+        database = later_stage_file(FLOW_WORK / "cts.odb", "make cts")
+        extra = []
 
     result = run(TARGETS, "--odb", database, "--floorplan", FLOW_WORK / "floorplan.odb", "--stage", stage,
-                 "--work", tmp_path, timeout=1800)
+                 "--work", tmp_path, *extra, timeout=1800)
 
     assert result.returncode == 0, result.stdout + result.stderr
 

@@ -43,7 +43,7 @@ class CannotCheck(Exception):
 # Measurement
 # ----------------------------------------------------------------------------
 
-def start_measure(database, corner, stage, kit, sdc, log):
+def start_measure(database, corner, stage, kit, sdc, log, spef_folder=None):
     if not database.is_file():
         raise CannotCheck(f"no database at {database}")
     # The flow's variable would leave scan_en free and time the shift paths too
@@ -57,6 +57,8 @@ def start_measure(database, corner, stage, kit, sdc, log):
                            TARGET_LIBRARIES=str(kit / "lib" / "NLDM"),
                            TARGET_RCX_RULES=str(kit / "rcx_patterns.rules"),
                            TARGET_PARASITICS="extracted" if stage in ("route", "final") else "estimated")
+        if spef_folder is not None:
+            environment.update(TARGET_PARASITICS="spef", TARGET_SPEF=str(spef_folder / f"{corner}.spef"))
     handle = open(log, "w")
     try:
         process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(MEASURE)],
@@ -197,6 +199,8 @@ def main():
     parser.add_argument("--sdc", type=Path, default=PROJECT_ROOT / "constraints" / "func.sdc")
     parser.add_argument("--work", type=Path, default=PROJECT_ROOT / "build" / "checks" / "targets")
     parser.add_argument("--timeout", type=float, default=1800.0)
+    parser.add_argument("--spef", type=Path, default=None,
+                        help="folder of the sign-off run's SS.spef and FF.spef, read in place of an own extraction")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -210,7 +214,9 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         if with_clocks:
             needed = [sdc, kit / "setRC.tcl", kit / "lib" / "NLDM"]
-            if arguments.stage in ("route", "final"):
+            if arguments.spef is not None:
+                needed += [arguments.spef / f"{corner}.spef" for corner in CORNERS]
+            elif arguments.stage in ("route", "final"):
                 needed.append(kit / "rcx_patterns.rules")
             for path in needed:
                 if not path.exists():
@@ -224,7 +230,8 @@ def main():
             runs["database"] = (database, None)
         for name, (path, corner) in runs.items():
             log = work / f"measure_{path.stem}_{name}.log"
-            processes[name] = (start_measure(path, corner, arguments.stage, kit, sdc, log), log, corner)
+            spef_folder = arguments.spef.resolve() if arguments.spef is not None and corner else None
+            processes[name] = (start_measure(path, corner, arguments.stage, kit, sdc, log, spef_folder), log, corner)
         figures = {name: finish_measure(process, log, arguments.timeout, corner is not None)
                    for name, (process, log, corner) in processes.items()}
 
@@ -244,6 +251,8 @@ def main():
             clock_rows(table, figures[corner], corner)
 
     parasitics = "extracted" if arguments.stage in ("route", "final") else "estimated from placement"
+    if arguments.spef is not None:
+        parasitics = f"read from {arguments.spef}"
     print(f"database   {arguments.odb} ({arguments.stage})")
     print(f"floorplan  {arguments.floorplan}")
     if with_clocks:

@@ -101,8 +101,14 @@ source $::env(TARGET_SET_RC)
 
 # Routed databases are extracted, and every register clock net must then
 # carry wires, because extraction skips an unrouted net without an error.
-if {$::env(TARGET_PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $::env(TARGET_RCX_RULES)
+if {$::env(TARGET_PARASITICS) in {extracted spef}} {
+    # The sign-off run's own SPEF is preferred, because an own extraction put
+    # the clk tree 80 ps earlier than sign-off's parasitics do
+    if {$::env(TARGET_PARASITICS) eq "spef"} {
+        read_spef $::env(TARGET_SPEF)
+    } else {
+        extract_parasitics -ext_model_file $::env(TARGET_RCX_RULES)
+    }
     foreach net [get_nets -of_objects [all_registers -clock_pins]] {
         # The network's own handle, because names with brackets miss in findNet
         set db_net [sta::sta_to_db_net $net]
