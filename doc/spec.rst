@@ -733,8 +733,22 @@ Core width at 1.6:1                about 233 um
 Core height                        about 145 um
 =================================  ==============
 
-The outline is fixed at RTL freeze from the measured area. The figure below shows
-the arrangement.
+The outline is fixed at RTL freeze from the measured area. The RTL was frozen at
+commit 98f96cc, and the outline of the frozen netlist at 53.02% utilization is
+listed below. From freeze on, an RTL change needs a reason from a report, a review
+or a failing test.
+
+=================================  ==========================
+Quantity                           Frozen value
+=================================  ==========================
+Die                                233.766 x 146.070 um
+Die area                           34,146 um2
+Core                               229.662 x 141.750 um
+Core origin                        (2.052, 2.160) um
+Core area                          32,555 um2
+=================================  ==========================
+
+The figure below shows the arrangement.
 
 ::
 
