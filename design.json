@@ -70,7 +70,8 @@
       "+test=failing +axi_phase=even +window_depth=12",
       "+test=axi +axi_phase=odd +window_depth=12",
       "+test=axi +axi_phase=even +window_depth=12",
-      "+test=clear +axi_phase=odd +window_depth=12"
+      "+test=clear +axi_phase=odd +window_depth=12",
+      "+test=reset_events +axi_phase=even +window_depth=12"
     ]
   },
   "spec": "doc/spec.rst",

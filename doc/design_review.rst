@@ -10,7 +10,8 @@ requirements and the specification. They worked concrete cases through it and
 reported only faults that they could show, and the specification was then fixed.
 Rows R2-1 to R2-4 come from a second review of the revised specification, and rows
 M-1 and M-2 from the protocol models (the specification, section 13). The
-findings, their fixes and the runs that cover them are listed below.
+Row B-1 was found by the bench step written for R2-1, which failed on the RTL of
+that time. The findings, their fixes and the runs that cover them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,7 @@ findings, their fixes and the runs that cover them are listed below.
      - Every crossing event is a level toggle compared with a registered copy.
        Each reset is held long enough for both clocks to see it (the integration
        notes, section 3).
-     - bench run test=axi_regs, phase odd and phase even
+     - bench run test=axi, phase odd and phase even
    * - DR-5
      - Clock gates open only on activity. A core reset with committed window
        entries never reaches their valid bits, so stale words are forwarded after
@@ -111,27 +112,43 @@ findings, their fixes and the runs that cover them are listed below.
      - high
      - Either reset clears every toggle and copy on both sides. An access running
        in the core after an AXI reset finishes without signalling completion.
-     - bench runs test=core_reset and test=axi_reset
+     - bench runs test=reset_events (even phase) and test=core_reset (odd phase),
+       each reset alone after an odd number of every crossing event, with an
+       access started at the release, and test=axi_reset
    * - R2-2
      - Aging an uncorrectable entry re-encodes its damaged data, so the entry
        decodes clean afterwards with a wrong field and the error is hidden.
      - medium
      - An uncorrectable way never hits, an age command leaves it, and a clear
        location writes an empty word without forwarding.
-     - bench run test=ecc
+     - bench run test=ecc, an age and a clear of a word whose two flipped key bits
+       give a live client's key, and an age of a word with two flips in its
+       tunnel index
    * - R2-3
      - Only the non-key bits leave a channel, so the engine cannot rewrite the key
        of an aged entry and an indirect read cannot return it.
      - medium
      - The addressed way's full word leaves each channel for engine and AXI reads.
        The flop budget grows by about 240.
-     - bench runs test=ecc and test=axi_regs
+     - bench run test=ecc, indirect reads around an age and a clear location of
+       bank 1 row 20 way 2, and test=axi
    * - R2-4
      - A tunnel write accepted during the clear after reset is overwritten by the
        clear and lost after its OKAY response.
      - medium
      - Indirect accesses wait until the clear has ended.
-     - bench runs test=core_reset and test=seed_clear
+     - bench runs test=reset_events and test=core_reset, a tunnel write started
+       five cycles into the clear after release, and test=clear, a tunnel write
+       during a requested clear
+   * - B-1
+     - A tunnel write still held in the core when an AXI reset arrives takes the
+       request fields of the next access, which the AXI side starts as soon as the
+       reset ends. The write turns into that access and is lost.
+     - medium
+     - The AXI side accepts no write while the core still runs the access that
+       the reset met. One ``axi_clk`` register samples the core's busy level.
+     - bench runs test=reset_events and test=core_reset, which read tunnel 7 back
+       as 0 on the earlier RTL
    * - M-1
      - A way that held key A keeps the key after a delete. A later clear location
        of that way commits {A, role 0} with the forward flag set, so lookups of A

@@ -377,7 +377,8 @@ ports are not affected by it.
        registers return to their reset values. An indirect access in flight
        completes in the core (a tunnel write is written) without a response.
      - A request held valid from R is accepted at R or later and answered
-       normally.
+       normally. A write is not accepted until the core has finished an indirect
+       access that the reset met.
    * - core
      - The armed injection is disarmed. The table, active seeds, counters and
        ``CMD_STATUS`` are kept.

@@ -635,7 +635,9 @@ Either reset clears all event toggles and their copies on both sides, with the
 other side seeing the reset through one register, so a reset creates no crossing
 event. An indirect access started while the core is in reset also ends with
 SLVERR. After an AXI reset the core finishes a running indirect access (a tunnel
-write is still written) but does not signal its completion.
+write is still written) but does not signal its completion. The AXI side accepts
+no write until the core has finished that access, because the next ``IND_CTRL``
+write would replace the request fields that the core is still using.
 
 8.4 Modes
 ---------
@@ -736,7 +738,8 @@ Core height                        about 145 um
 The outline is fixed at RTL freeze from the measured area. The RTL was frozen at
 commit 98f96cc, and the outline of the frozen netlist at 53.02% utilization is
 listed below. From freeze on, an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. One such change followed, for a failing bench step (design
+review, row B-1). It adds one register to the AXI side and keeps the outline.
 
 =================================  ==========================
 Quantity                           Frozen value

@@ -297,6 +297,10 @@ class CatModel:
     # ------------------------------------------------------------------------
     def write_register(self, address, value, strobe=0xF):
         """Return the write response, or None while an indirect access runs."""
+        # After an AXI reset no write is taken until the core has finished the
+        # access that the reset met, so its request fields stay as they were.
+        if self.indirect is not None and self.indirect["dropped"]:
+            return None
         lanes = 0
         for lane in range(4):
             if strobe >> lane & 1:

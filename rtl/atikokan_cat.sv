@@ -77,6 +77,7 @@ module atikokan_cat #(
     logic [10:0]             ind_address;
     logic [63:0]             ind_write_data;
     logic                    ind_done_toggle;
+    logic                    ind_running;
     logic                    ind_error;
     logic [127:0]            ind_read_data;
     logic                    ind_corrected;
@@ -524,6 +525,7 @@ module atikokan_cat #(
         .tunnel_grant        (indirect_tunnel_grant),
         .tunnel_done         (indirect_tunnel_done),
         .tunnel_read_data    (indirect_tunnel_read),
+        .ind_running         (ind_running),
         .ind_done_toggle     (ind_done_toggle),
         .ind_error           (ind_error),
         .ind_read_data       (ind_read_data),
@@ -586,6 +588,7 @@ module atikokan_cat #(
         .s_axi_rresp          (s_axi_rresp),
         .core_reset_q         (core_reset_q),
         .ind_done_toggle      (ind_done_toggle),
+        .ind_running          (ind_running),
         .ind_error            (ind_error),
         .ind_read_data        (ind_read_data),
         .ind_corrected        (ind_corrected),

@@ -35,6 +35,7 @@ module cat_axi_regs (
     // From the core
     input  logic         core_reset_q,
     input  logic         ind_done_toggle,
+    input  logic         ind_running,
     input  logic         ind_error,
     input  logic [127:0] ind_read_data,
     input  logic         ind_corrected,
@@ -124,6 +125,7 @@ module cat_axi_regs (
     logic        b_valid;
     logic [1:0]  b_resp;
     logic        ind_busy;
+    logic        core_access_running;
     logic        aw_accept;
     logic        w_accept;
     logic        b_accept;
@@ -131,8 +133,10 @@ module cat_axi_regs (
 
     // The registered reset also holds the ready outputs low in the first
     // cycle after the pin is released, because the logic is still in reset.
-    assign s_axi_awready = ~aw_held & ~b_valid & ~ind_busy & ~axi_reset_q & s_axi_aresetn;
-    assign s_axi_wready  = ~w_held  & ~b_valid & ~ind_busy & ~axi_reset_q & s_axi_aresetn;
+    // Writes also wait while the core finishes an access that an AXI reset
+    // met, because a new access would change its request fields.
+    assign s_axi_awready = ~aw_held & ~b_valid & ~ind_busy & ~core_access_running & ~axi_reset_q & s_axi_aresetn;
+    assign s_axi_wready  = ~w_held  & ~b_valid & ~ind_busy & ~core_access_running & ~axi_reset_q & s_axi_aresetn;
     assign s_axi_bvalid  = b_valid & s_axi_aresetn;
     assign s_axi_bresp   = b_resp;
 
@@ -246,6 +250,12 @@ module cat_axi_regs (
     assign ind_done_event = ind_done_toggle ^ ind_done_copy;
     assign ind_finish     = ind_busy & (core_reset_q | ind_done_event);
     assign ind_capture    = ind_busy & ind_done_event & ~core_reset_q & ~ind_error & ~ind_write;
+
+    // Outside an AXI reset the core runs an access only while ind_busy is set.
+    // No reset here, so the level is seen through the AXI reset.
+    always_ff @(posedge axi_clk) begin
+        core_access_running <= ind_running;
+    end
 
     always_ff @(posedge axi_clk) begin
         if (axi_reset_q)

@@ -29,6 +29,7 @@ module cat_indirect (
     input  logic [63:0]  tunnel_read_data,
 
     // Completion
+    output logic         ind_running,
     output logic         ind_done_toggle,
     output logic         ind_error,
     output logic [127:0] ind_read_data,
@@ -50,6 +51,7 @@ module cat_indirect (
     // ----------------------------------------------------------------------------
 
     assign request_event  = (ind_request_toggle != request_seen) && !busy && !core_reset && !axi_reset;
+    assign ind_running    = busy;
     assign table_write    = ind_write && !ind_tunnel;
     assign table_pending  = busy && !issued && !ind_tunnel && !ind_write && !clear_busy;
     assign tunnel_pending = busy && !issued && ind_tunnel && !clear_busy;

@@ -144,6 +144,7 @@ module atikokan_cat_tb;
             "failing":     run_failing();
             "axi":         run_axi();
             "clear":       run_clear();
+            "reset_events": run_reset_events();
             default:       bench.report_failure($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -91,6 +91,7 @@ class cat_model extends cat_codec;
     logic [10:0]  shadow_ind_address;
     logic [31:0]  shadow_ind_data [4];
     logic [1:0]   shadow_ind_status;
+    int           indirect_launches;
 
     // Core injection flag
     logic         inject_armed;
@@ -193,6 +194,7 @@ class cat_model extends cat_codec;
         shadow_inject_double = 1'b0;
         shadow_ind_address   = '0;
         shadow_ind_status    = '0;
+        indirect_launches    = 0;
         for (int i = 0; i < 4; i++)
             shadow_ind_data[i] = '0;
     endfunction
@@ -212,6 +214,7 @@ class cat_model extends cat_codec;
         completions.delete();
         window_release.delete();
         inject_armed      = 1'b0;
+        indirect_launches = 0;
         clear_requested   = 1'b0;
         clear_saw_low     = 1'b0;
         indirect_known    = 1'b0;
@@ -970,6 +973,8 @@ class cat_model extends cat_codec;
                         model_count[i] = '0;
             end
             ADDR_IND_CTRL: begin
+                if (strobe[0] && !(data[0] && !data[1]) && !core_in_reset)
+                    indirect_launches++;
                 if (strobe[0] && data[0] && data[1]) begin
                     index = shadow_ind_address[7:0];
                     tunnel_previous[index]     = tunnel_value[index];

@@ -490,6 +490,8 @@ task automatic run_core_reset();
     check_command_status();
     quiesce();
     check_counters();
+    check_core_reset_events();
+    check_axi_reset_events();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -584,6 +586,9 @@ task automatic run_ecc();
     logic [7:0]  second_row;
     logic [1:0]  second_way;
     logic [59:0] group [$];
+    logic [59:0] victim;
+    logic [59:0] live;
+    logic [59:0] base;
 
     start_run(15000);
     setup_tunnels(8);
@@ -598,6 +603,48 @@ task automatic run_ecc();
     bench.traffic_idle_run  = 1;
     bench.traffic_mode      = TRAFFIC_PERIODIC;
     wait_cycles(20);
+
+    // Seven keys that share both rows fill bank 0 and then bank 1 ways 0 to 2. A
+    // location access reads its row in both banks, so row 20 must hold no damaged word.
+    step("age and clear of bank 1 row 20 way 2");
+    if (bench.row_flags(8'd20, 8'd20) != 2'b00)
+        bench.report_failure("bench: row 20 holds a damaged word");
+    do
+        base = bench.random_key();
+    while (bench.row_of(base, 1) != 8'd20 || bench.rows_taken(base, keys));
+    group.delete();
+    for (int i = 0; i < 7; i++)
+        group.push_back(i == 0 ? base : bench.sibling_key(base, i));
+    bench.lookup_pool  = group;
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    for (int i = 0; i < 7; i++)
+        bench.send(bench.insert_command(bench.make_entry(group[i], 2'(1 + i % 3), 8'(i), 12'(bench.random64()),
+                                                         16'(1 + i % 4), 10'(bench.random64()), 12'd500)));
+    wait_engine_idle();
+    location_of(group[6], bank, row, way);
+    if (bank != 1'b1 || row != 8'd20 || way != 2'd2)
+        bench.report_failure($sformatf("bench: seventh key in bank %0d row %0d way %0d", bank, row, way));
+    quiesce();
+    table_read_check(1'b1, 8'd20, 2'd2);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.send(bench.age_command(1'b1, 8'd20, 2'd2, 12'd7));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    check_command_status();
+    table_read_check(1'b1, 8'd20, 2'd2);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.send(bench.clear_location_command(1'b1, 8'd20, 2'd2));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    check_command_status();
+    table_read_check(1'b1, 8'd20, 2'd2);
+    bench.lookup_pool  = keys;
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    for (int i = 0; i < 6; i++)
+        bench.send(bench.delete_command(group[i]));
+    wait_engine_idle();
 
     step("single flip in the tunnel field");
     arm_injection(7'd64, 7'd0, 1'b0);
@@ -720,6 +767,58 @@ task automatic run_ecc();
     wait_engine_idle();
     wait_cycles(40);
     quiesce();
+    table_read_check(bank, row, way);
+
+    // The two flipped key bits turn the stored key into that of a live client in
+    // other rows, so an aged or forwarded copy would send its lookups to tunnel 5.
+    step("double flip that makes a key read as a live client's");
+    tunnel_write(8'd9, 64'h0909_0909_9999_0009);
+    do begin
+        victim = bench.key_far(keys);
+        live   = victim ^ (60'd1 << 3) ^ (60'd1 << 41);
+    end while (bench.rows_taken(live, keys) || bench.rows_taken(live, '{victim}));
+    keys.push_back(victim);
+    keys.push_back(live);
+    bench.lookup_pool  = '{victim, live};
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.insert_client(live, ROLE_ANCHOR, 8'd9);
+    wait_engine_idle();
+    arm_injection(7'd3, 7'd41, 1'b1);
+    bench.insert_client(victim, ROLE_LOCAL, 8'd5);
+    wait_engine_idle();
+    bank = bench.last_update_bank;
+    row  = bench.last_update_row;
+    way  = bench.last_update_way;
+    wait_cycles(30);
+    bench.send(bench.age_command(bank, row, way, 12'd1));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    check_command_status();
+    table_read_check(bank, row, way);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.send(bench.clear_location_command(bank, row, way));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    table_read_check(bank, row, way);
+
+    step("double flip in a tunnel index, then an age");
+    keys.push_back(bench.key_far(keys));
+    bench.lookup_pool  = '{keys[keys.size() - 1], live};
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    arm_injection(7'd63, 7'd66, 1'b1);
+    bench.insert_client(keys[keys.size() - 1], ROLE_FOREIGN, 8'd5);
+    wait_engine_idle();
+    bank = bench.last_update_bank;
+    row  = bench.last_update_row;
+    way  = bench.last_update_way;
+    wait_cycles(30);
+    bench.send(bench.age_command(bank, row, way, 12'd1));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    check_command_status();
     table_read_check(bank, row, way);
 endtask
 
@@ -1087,6 +1186,8 @@ task automatic run_clear();
     check_status_bits(4'b0001, 4'b0001);
     wait_cycles(40);
     tunnel_write(8'd9, 64'h0909_0909_CAFE_0009);
+    if (bench.clear_requested)
+        bench.report_failure("tunnel write answered before the table clear ended");
     wait_clear_done(CLEAR_CYCLES + 300);
     $display("clear: %0d lookups answered from the old table, %0d as clear misses", bench.clear_old_count, bench.clear_miss_count);
     if (bench.clear_miss_count < 150)
@@ -1119,4 +1220,175 @@ task automatic run_clear();
     bench.insert_client(old_keys[40], ROLE_ANCHOR, 8'd9);
     wait_engine_idle();
     wait_cycles(50);
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_events
+// ----------------------------------------------------------------------------
+
+// The clear, counter-clear and injection toggles flip once after the last reset,
+// so a reset that cleared one side alone would leave the other side a difference.
+// The callers make the indirect request count odd.
+task automatic make_toggles_odd();
+    quiesce();
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_clear_done(CLEAR_CYCLES + 300);
+    write_register(ADDR_CONTROL, 32'h2);
+    bench.client_keys.delete();
+    bench.insert_clients(16, 8);
+    wait_engine_idle();
+    arm_injection(7'd33, 7'd0, 1'b0);
+endtask
+
+task automatic check_core_reset_events();
+    logic [63:0] descriptor;
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+
+    step("odd toggle counts, then a core reset alone");
+    tunnel_write(8'd3, bench.random64());
+    make_toggles_odd();
+    if (bench.indirect_launches % 2 != 0)
+        tunnel_read_check(8'd1);
+    tunnel_write(8'd5, 64'h0505_0505_5555_0005);
+    if (bench.indirect_launches % 2 == 0)
+        bench.report_failure("bench: even number of indirect accesses before the core reset");
+    bench.lookup_pool       = bench.client_keys;
+    bench.known_key_percent = 90;
+    bench.traffic_mode      = TRAFFIC_PERIODIC;
+    wait_cycles(20);
+
+    // The access itself starts a few cycles into the clear that follows the release.
+    descriptor = 64'hC8C8_0200_2002_00C8;
+    write_register(ADDR_IND_DATA0, descriptor[31:0]);
+    write_register(ADDR_IND_DATA0 + 12'h4, descriptor[63:32]);
+    write_register(ADDR_IND_ADDR, 32'd200);
+    assert_core_reset(6);
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    wait_cycles(5);
+
+    step("tunnel write early in the clear after the release");
+    if (!bench.post_reset_clear)
+        bench.report_failure("bench: the clear after the core reset is not running");
+    start_indirect(1'b1, 1'b1, RESP_OKAY);
+    if (bench.post_reset_clear)
+        bench.report_failure("tunnel write answered before the clear after the core reset ended");
+    wait_ready(CLEAR_CYCLES + 100);
+    wait_cycles(20);
+
+    step("no event repeated after the release");
+    check_status_bits(4'b0000, 4'b1111);
+    tunnel_read_check(8'd5);
+    tunnel_read_check(8'd200);
+    tunnel_read_check(8'd199);
+    tunnel_read_check(8'd201);
+    tunnel_read_check(8'd3);
+    bench.client_keys.delete();
+    bench.insert_clients(16, 8);
+    bench.lookup_pool = bench.client_keys;
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    location_of(bench.client_keys[0], bank, row, way);
+    table_read_check(bank, row, way);
+    check_counters();
+    check_command_status();
+endtask
+
+task automatic check_axi_reset_events();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  response;
+    logic        bank;
+    logic [7:0]  row;
+    logic [1:0]  way;
+
+    step("odd toggle counts, then an AXI reset alone");
+    tunnel_write(8'd0, 64'h0000_AAAA_5555_0F0F);
+    make_toggles_odd();
+    bench.lookup_pool       = bench.client_keys;
+    bench.known_key_percent = 90;
+    wait_cycles(10);
+
+    // Lookups in every slot keep the tunnel stage busy, so the write is still
+    // running in the core when the AXI reset arrives.
+    if (bench.indirect_launches % 2 != 0)
+        tunnel_read_check(8'd1);
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    write_register(ADDR_IND_DATA0, 32'h7777_0007);
+    write_register(ADDR_IND_DATA0 + 12'h4, 32'h0707_7070);
+    write_register(ADDR_IND_ADDR, 32'd7);
+    axi_write(ADDR_IND_CTRL, 32'h3, 4'h1, response, 1'b0);
+    if (bench.indirect_launches % 2 == 0)
+        bench.report_failure("bench: even number of indirect accesses before the AXI reset");
+    wait_cycles(10);
+    check_status_bits(4'b1100, 4'b1100);
+    assert_axi_reset(6);
+    wait (s_axi_aresetn === 1'b0);
+    wait (s_axi_aresetn === 1'b1);
+
+    // IND_ADDR is 0 after the reset, so the first access reads tunnel 0.
+    step("tunnel read in the first cycle after the release");
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    start_indirect(1'b0, 1'b1, RESP_OKAY);
+    read_register(ADDR_IND_DATA0, low);
+    read_register(ADDR_IND_DATA0 + 12'h4, high);
+    bench.shadow_ind_data[0] = low;
+    bench.shadow_ind_data[1] = high;
+    if ({high, low} !== bench.tunnel_value[0])
+        bench.report_failure($sformatf("first tunnel read after the AXI reset gave %016h, expected %016h", {high, low}, bench.tunnel_value[0]));
+    wait_cycles(20);
+
+    step("no event made by the AXI reset");
+    check_status_bits(4'b0000, 4'b1111);
+    tunnel_read_check(8'd7);
+    bench.send(bench.rerole_command(bench.client_keys[0], ROLE_FOREIGN, 8'd7, 16'd3));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    location_of(bench.client_keys[0], bank, row, way);
+    table_read_check(bank, row, way);
+    check_counters();
+    check_command_status();
+
+    // With the core idle, a request copy left at 1 would repeat the last access at
+    // the release. That access reads a word with a single error, so a repeat
+    // shows in the corrected-error counter.
+    step("odd toggle counts with the core idle, then an AXI reset alone");
+    make_toggles_odd();
+    bench.lookup_pool  = bench.client_keys;
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    bench.send(bench.rerole_command(bench.client_keys[2], ROLE_LOCAL, 8'd4, 16'd2));
+    wait_engine_idle();
+    quiesce();
+    if (bench.indirect_launches % 2 != 0)
+        tunnel_read_check(8'd1);
+    location_of(bench.client_keys[2], bank, row, way);
+    table_read_check(bank, row, way);
+    bench.traffic_mode = TRAFFIC_PERIODIC;
+    wait_cycles(20);
+    assert_axi_reset(6);
+    wait (s_axi_aresetn === 1'b0);
+    wait (s_axi_aresetn === 1'b1);
+    tunnel_write(8'd7, 64'h7070_0707_0007_7000);
+    tunnel_read_check(8'd7);
+    check_status_bits(4'b0000, 4'b1111);
+    bench.send(bench.rerole_command(bench.client_keys[1], ROLE_ANCHOR, 8'd2, 16'd1));
+    wait_engine_idle();
+    wait_cycles(30);
+    quiesce();
+    location_of(bench.client_keys[1], bank, row, way);
+    table_read_check(bank, row, way);
+    check_counters();
+endtask
+
+task automatic run_reset_events();
+    start_run(20000);
+    setup_tunnels(8);
+    check_core_reset_events();
+    check_axi_reset_events();
 endtask

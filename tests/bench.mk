@@ -13,7 +13,8 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 
 # Each run is test:phase, the phase placing axi_clk rising edges on odd or even clk edges
 BENCH_RUNS     := smoke:odd workload:even saturation:odd roam:even core_reset:odd axi_reset:even \
-                  ecc:odd failing:even axi:odd axi:even clear:odd
+                  ecc:odd failing:even axi:odd axi:even clear:odd \
+                  reset_events:even
 
 # ----------------------------------------------------------------------------
 # Build

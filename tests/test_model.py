@@ -263,3 +263,35 @@ def test_clear_of_stale_way_keeps_valid_copy_visible():
     bench.drain()
     assert bench.results
     assert all(result_hit(result) and result_role(result) == 2 for result in bench.results.values())
+
+
+def test_write_waits_for_access_met_by_axi_reset():
+    bench = Bench()
+    bench.reset()
+    model = bench.model
+    descriptor = 0x0707_7070_7777_0007
+    key = cat.make_descriptor(0x123456789)
+    for _ in range(cat.LATENCY):
+        bench.cycle(key)
+    model.write_register(cat.REG_IND_ADDR, 7)
+    model.write_register(cat.REG_IND_DATA0, descriptor & 0xFFFFFFFF)
+    model.write_register(cat.REG_IND_DATA0 + 4, descriptor >> 32)
+    assert model.write_register(cat.REG_IND_CTRL, 3) is None
+
+    # Lookups in every slot hold the tunnel write in the core through the reset
+    bench.cycle(key)
+    model.axi_reset()
+    for _ in range(20):
+        bench.cycle(key)
+        assert model.write_register(cat.REG_IND_CTRL, 2) is None
+    assert model.tunnel[7] == 0
+
+    while model.indirect is not None:
+        bench.cycle()
+    assert model.tunnel[7] == descriptor
+    assert model.indirect_response is None
+    assert model.write_register(cat.REG_IND_CTRL, 2) is None
+    while model.indirect_response is None:
+        bench.cycle()
+    assert model.indirect_response == cat.OKAY
+    assert model.ind_data[:2] == [0, 0]
