@@ -739,7 +739,8 @@ The outline is fixed at RTL freeze from the measured area. The RTL was frozen at
 commit 98f96cc, and the outline of the frozen netlist at 53.02% utilization is
 listed below. From freeze on, an RTL change needs a reason from a report, a review
 or a failing test. One such change followed, for a failing bench step (design
-review, row B-1). It adds one register to the AXI side and keeps the outline.
+review, row B-1) at commit d1c60d8. It adds one register to the AXI side and keeps
+the outline.
 
 =================================  ==========================
 Quantity                           Frozen value

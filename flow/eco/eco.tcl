@@ -387,7 +387,37 @@ append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-log_cmd detailed_route {*}$route_arguments
+# The router can stop with DRT-1231 on a pin of a net that the round left
+# alone. That net loses its wires as well, and both routers run again.
+set attempt 1
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$attempt >= 3 || [llength $stuck] == 0} {
+    error $message
+  }
+  foreach {line pin} $stuck {
+    set cut  [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not in the block"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    set net   [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      report_line "Router: DRT-1231 on $pin, wires of [$net getName] cleared"
+    }
+  }
+  incr attempt
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt
+}
 
 set violations [count_violations $drc_report]
 if {$violations > 0} {

@@ -1,0 +1,61 @@
+Crossing events under one reset
+===============================
+
+Four cases of the second plan review (design review, rows R2-1 to R2-4) were
+given directed bench steps and run on the RTL of the freeze (commit 98f96cc):
+each reset alone after an odd number of every crossing event, an age and a clear
+of a word whose two flipped key bits give a live client's key, an age and a clear
+of bank 1 row 20 way 2 with indirect reads of the whole word, and tunnel writes
+started during the clear after a core reset and during a requested clear. All
+passed except one step, which holds a tunnel write in the core through an AXI
+reset with a lookup in every slot and starts a tunnel read at the release::
+
+    BENCH FAIL tunnel 7 reads 0000000000000000, expected 0707707077770007 (clk edge 2076)
+
+The core reads the request fields (write, tunnel, address and write data) from
+the AXI side until the access ends. An AXI reset clears the AXI side's busy flag,
+so the ``IND_CTRL`` write at the release was accepted at once and replaced the
+fields under the held write. The write became a read of tunnel 0, its completion
+was dropped as the reset requires, and the real read ran after it. The
+descriptor of tunnel 7 was lost although the access had been accepted before the
+reset.
+
+The AXI side now samples the core's busy level in one ``axi_clk`` register, and
+``s_axi_awready`` and ``s_axi_wready`` stay low while it is set. Outside an AXI
+reset the level falls no later than the AXI side's own busy flag, so normal
+writes are not delayed. The rule is in the specification (section 8.3), the
+interface specification (section 8) and the reference model, whose new test
+fails on the earlier model. The steps now run in test=reset_events (``axi_clk``
+on even edges) and at the end of test=core_reset (odd edges).
+
+Probes of the new steps
+-----------------------
+
+Each step was run on a copy of the RTL with one fault put in by hand. The faults
+and the outcomes are listed below.
+
+==============================================================  ================================================
+Fault                                                           Outcome
+==============================================================  ================================================
+Core reset leaves the AXI toggles (``any_reset`` without it)    caught: ``cmd_ready`` low after the clear
+AXI reset leaves the core's indirect request copy               caught: corrected-error count 11 for 10
+Age command takes an uncorrectable way as valid                 caught: lookup result differs
+Key bits of the addressed word forced to 0                      caught: ``IND_DATA0`` reads 0
+Tunnel access does not wait for a running clear                 caught in test=clear only
+Busy term left out of ``s_axi_awready`` and ``s_axi_wready``    caught: tunnel 7 reads 0 (the fault above)
+AXI reset leaves the core's clear-request copy                  not caught
+AXI reset leaves the counter-clear copy                         not caught
+Busy term left out of ``s_axi_awready`` alone                   not caught
+==============================================================  ================================================
+
+The second fault was missed until the step with an idle core was added, because
+a repeated access takes the fields of the next real one and completes it. The
+idle-core step ends on an indirect read of a word with one flipped bit, so a
+repeated read shows in the corrected-error counter. After a core reset the tunnel
+macro's own arbitration gives every cycle of the clear to the clear, so the fifth
+fault shows only during a requested clear, where test=clear now checks that a
+tunnel write is answered after the clear. The clear-request and counter-clear
+copies follow their toggles in every idle cycle, and their events are masked
+while ``axi_reset_q`` is high, so the last two reset terms change no output. The
+write channel waits on the same term, which hides the last fault. These three
+were reasoned from the RTL and not proved.
