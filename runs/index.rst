@@ -18,6 +18,7 @@ cts-stepped             clock tree  +0.3      0         +19.9      n/a       n/a
 cts-final-hook          clock tree  +1.3      0         +19.6      n/a       n/a     not recorded
 signoff-first           GDS         -13.9     -81.4     +7.8       0         0       6,426.2
 eco-first               GDS, ECO    +7.7      0         +7.9       0         0       6,426.9
+reset-events            GDS         -4.1      -6.1      -10.5      0         n/a     not recorded
 ======================  ==========  ========  ========  =========  ========  ======  ==============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -25,4 +26,6 @@ Cell counts of the early runs are in the records: 27,778 placed at depth 8,
 DRC is the count of markers that sign-off judges. The stock markers that it
 leaves out numbered 52,572 and 52,648. The records placement-first.rst,
 clock-tree-first.rst, signoff-first.rst and eco-first.rst give the causes and
-fixes.
+fixes. The row reset-events is the netlist of commit d1c60d8 on the finished
+block, timed on sign-off's parasitics ahead of its ECO round (run record
+reset-events.rst).

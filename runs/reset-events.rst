@@ -59,3 +59,33 @@ copies follow their toggles in every idle cycle, and their events are masked
 while ``axi_reset_q`` is high, so the last two reset terms change no output. The
 write channel waits on the same term, which hides the last fault. These three
 were reasoned from the RTL and not proved.
+
+Layout of the changed RTL
+-------------------------
+
+The netlist of commit d1c60d8 went through the flow on 8 threads with the frozen
+outline. Hold repair after the clock tree stopped short (RSZ-0064) with 43.6 ps
+left on scan inputs of the channel-0 match registers, whose chain order follows
+the new placement. The repair after global routing then met the 20 ps margin
+with 1,053 more hold buffers and setup at +0.018 ps, with no overflow. The route
+stage took 58 minutes and its detailed routing ended with 0 violations.
+
+Sign-off's parasitics of the finished block gave the figures below ahead of the
+ECO round (the ECO report, before the round)::
+
+    Before, parasitics sign-off SPEF
+      corner  setup WNS  setup TNS   hold WNS   hold TNS
+      WC           -4.1       -6.1      -11.9      -21.7
+      BC          219.0        0.0      -10.5      -30.9
+      violating endpoints: 2 setup, 12 hold (ps throughout)
+
+The round inserted 6 slew buffers and 6 hold buffers and resized 10 cells, and
+its repair reached +5.0 ps of setup and hold margin on those parasitics. Its
+detailed routing then stopped in the second pass::
+
+    [ERROR DRT-1231] Pin g_way\[4\].u_way.word_e3\[103\]$_DFF_P_/SE does not have access point
+
+The net of that pin (a scan-enable branch) had not been touched by the round.
+The ECO stage now catches DRT-1231, clears the wires of each named pin's net and
+runs both routers again, at most three times. In the run that followed, the
+wires of net6449 were cleared and routing started again.
