@@ -88,4 +88,13 @@ detailed routing then stopped in the second pass::
 The net of that pin (a scan-enable branch) had not been touched by the round.
 The ECO stage now catches DRT-1231, clears the wires of each named pin's net and
 runs both routers again, at most three times. In the run that followed, the
-wires of net6449 were cleared and routing started again.
+wires of net6449 were cleared, and the second routing stopped in its second
+pass on the next register of the same row::
+
+    [ERROR DRT-1231] Pin g_way\[4\].u_way.word_e3\[102\]$_DFF_P_/SI does not have access point
+
+The wires of net13064 were cleared for the third and last attempt, which had not
+ended when this record was written. Because the failure moved to a neighbouring
+pin, the access is more likely blocked by a cell that the round placed beside
+these registers than by wiring. That cell has not been found yet, and no whole
+``signoff`` run of the new layout has been made.
