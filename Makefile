@@ -28,6 +28,7 @@ all: place
 -include tests/targets.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests

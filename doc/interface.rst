@@ -132,7 +132,9 @@ output, and ``bvalid`` and ``rvalid`` are low while the AXI side is in reset.
 ----------------
 
 The registers are listed below. The AXI reset returns the AXI registers to their
-reset values, and the core reset clears ``CMD_STATUS`` and the counters.
+reset values, and the core reset clears ``CMD_STATUS``, the counters and
+``ERR_LOG``. ``ERR_LOG`` is read-only except for its bit 0, which a write of 1
+clears (W1C).
 
 =============  =====================  ======  ============  ===================================
 Address        Name                   Access  Reset         Content
@@ -144,6 +146,7 @@ Address        Name                   Access  Reset         Content
 0x014          ``SEED1``              RW      0xA5          bank-1 seed for the next clear
 0x018          ``ACTIVE_SEEDS``       RO                    seeds in use
 0x020          ``INJECT``             RW      0             error injection
+0x028          ``ERR_LOG``            RO/W1C  0             first word in error since the last clear (section 5.2)
 0x030          ``CMD_STATUS``         RO      0             last completed command
 0x040          ``IND_ADDR``           RW      0             indirect address
 0x044          ``IND_CTRL``           WO                    starts an indirect access
@@ -152,7 +155,7 @@ Address        Name                   Access  Reset         Content
 0x054          ``IND_DATA1``          RW      0             indirect data, bits [63:32]
 0x058          ``IND_DATA2``          RW      0             indirect data, bits [95:64]
 0x05C          ``IND_DATA3``          RW      0             indirect data, bits [127:96]
-0x100..0x118   ``CNT_*``              RO      0             counters (section 5)
+0x100..0x118   ``CNT_*``              RO      0             counters (section 5.1)
 =============  =====================  ======  ============  ===================================
 
 4.3 Register fields
@@ -209,6 +212,26 @@ The fields are listed below. Bits not listed read 0 and are ignored on write.
    * - ``INJECT``
      - [31]
      - Writing 1 arms the injection. Reads return the core's armed flag.
+   * - ``ERR_LOG``
+     - [0]
+     - VALID. A word in error has been logged since the last clear of the log.
+       Writing 1 with ``wstrb[0]`` set clears the log, ``OVERFLOW`` included
+       (section 5.2). Writing 0 does nothing. While ``VALID`` is 0 the other
+       fields read 0.
+   * - ``ERR_LOG``
+     - [1]
+     - OVERFLOW. Since the last clear, a word in error was found at another
+       location than the one that the log names (section 5.2).
+   * - ``ERR_LOG``
+     - [2]
+     - KIND. 0 corrected (single error), 1 uncorrectable (double error).
+   * - ``ERR_LOG``
+     - [5:4]
+     - SOURCE. 0 lookup, 1 engine read, 2 indirect table read.
+   * - ``ERR_LOG``
+     - [26:16]
+     - Location of the logged word, laid out as ``IND_ADDR[10:0]``: row [23:16],
+       bank [24], way [26:25].
    * - ``CMD_STATUS``
      - [9:0]
      - Sequence number of the last completed command.
@@ -245,8 +268,11 @@ The fields are listed below. Bits not listed read 0 and are ignored on write.
      - Table read result, or tunnel descriptor to write and tunnel read result
        (section 6).
 
-5 Counters
-==========
+5 Counters and error log
+========================
+
+5.1 Counters
+------------
 
 The seven counters are listed below. They are 32 bits wide, wrap, run on ``clk``,
 and restart from 0 at a core reset or a counter clear.
@@ -271,6 +297,51 @@ reset is not counted, and the counters restart anyway. A read whose AR transfer
 follows the B response of a counter-clearing write returns a count that starts from
 the clear. The counters are read one at a time, and two reads can straddle an
 event.
+
+5.2 Error log
+-------------
+
+``ERR_LOG`` names one stored word that a read slot found in error. Software reads
+that word back through an indirect table read and rewrites it with a command: an
+insert of the entry read back for a corrected word, or a clear location for an
+uncorrectable one (entries change only through commands, section 6). Every way
+read in a lookup, engine read or indirect table read slot passes its error flags
+to the log, the words that ``CNT_CORRECTED`` and ``CNT_UNCORRECTABLE`` count,
+whether or not the result is then taken from the window. A lookup or an engine
+read that is not named reads all eight ways, and an indirect table read, an age
+or a clear location reads the named way only. The log is written at edge E7 of
+the read slot and is off the result path. Its rules are listed below.
+
+* The first word in error after the log was cleared is logged. ``VALID`` rises
+  with the word's kind, source and location.
+* While ``VALID`` is 1, an uncorrectable word replaces a logged corrected one.
+* ``OVERFLOW`` rises for each word in error whose location differs from the one
+  that the log names after that slot. Such words are a further error at another
+  location while ``VALID`` is 1, a corrected word that an uncorrectable one at
+  another location replaces, and every word but the logged one when a read slot
+  finds several. Reads of the logged word itself, which recur as long as it is
+  looked up, do not set it, nor does a corrected word there that becomes
+  uncorrectable.
+* When one read slot finds several words in error, the log takes the most severe
+  (uncorrectable before corrected), then the lowest bank, then the lowest way.
+* A write of 1 to ``ERR_LOG[0]`` with ``wstrb[0]`` set clears ``VALID`` and
+  ``OVERFLOW``. The clear is a crossing event like the counter clear. An error
+  logged at the edge where the clear reaches the core is kept as the first one
+  after the clear. A read whose AR transfer follows the B response of the
+  clearing write returns a log that starts from the clear.
+* A core reset clears the log from the first edge after the core logic enters
+  reset and holds it clear until the reset ends. An AXI reset alone keeps the
+  log, as it keeps the counters. A clearing write in the last ``axi_clk`` cycle
+  before an AXI reset clears the log once or not at all.
+* A table clear keeps the log.
+
+Lookups captured during a table clear read no memory, and engine and indirect
+reads wait for the clear to end. Slots read before the clear's first row are
+still logged up to six edges into the clear, so a logged location can already
+hold the all-zero word of the clear. A lookup captured before the write slot of a
+rewrite reads the old word, and can log it again up to seven edges after that
+slot, so a location that reappears after a rewrite and a clear is read back once
+more before it is taken as bad.
 
 6 Indirect access
 =================
@@ -355,7 +426,8 @@ behaviour of each port at those edges under a core reset is listed below.
      - ``cmd_ready`` stays 0 until the clear after release has ended, at least
        256 cycles.
    * - AXI4-Lite
-     - Register accesses go on. ``CMD_STATUS`` and the counters read 0. An indirect
+     - Register accesses go on. ``CMD_STATUS``, the counters and ``ERR_LOG`` read
+       0 from the first ``axi_clk`` edge after A + 1 until R. An indirect
        access outstanding at A, or started while the core is in reset, ends with
        SLVERR.
      - An indirect access accepted at the first ``axi_clk`` edge at or after R
@@ -376,12 +448,12 @@ ports are not affected by it.
      - No transfer is accepted. Responses not yet given are dropped, and the
        registers return to their reset values. An indirect access in flight
        completes in the core (a tunnel write is written) without a response.
-     - A request held valid from R is accepted at R or later and answered
-       normally. A write is not accepted until the core has finished an indirect
+     - A request held valid from R is accepted at the first ``axi_clk`` edge
+       after R or later, and answered normally. A write is not accepted until the core has finished an indirect
        access that the reset met.
    * - core
-     - The armed injection is disarmed. The table, active seeds, counters and
-       ``CMD_STATUS`` are kept.
+     - The armed injection is disarmed. The table, active seeds, counters,
+       ``ERR_LOG`` and ``CMD_STATUS`` are kept.
      - No crossing event results from the reset.
 
 9 Requests that meet
@@ -447,3 +519,27 @@ Where the order is free, either outcome given is correct.
    * - Clear or counter-clear request in the last ``axi_clk`` cycle before an AXI
        reset
      - Carried out once or not at all.
+   * - ``ERR_LOG`` clear and a new error at the same edge
+     - The log is cleared and the new error is logged as the first one after the
+       clear (``VALID`` 1, ``OVERFLOW`` 0 unless the slot found more than one word
+       in error). The clear reaches the core at the first ``clk`` edge after the
+       AXI edge that carries out the write, which is also the edge that raises
+       BVALID. An error logged at an earlier edge is erased, and one logged at
+       that edge or later is kept.
+   * - Two or more words in error in one read slot
+     - The log takes the most severe word, then the lowest bank, then the lowest
+       way, and ``OVERFLOW`` rises. Each error counter whose kind occurs in the
+       slot counts it once, so a slot with a corrected and an uncorrectable word
+       counts in both.
+   * - Error in the first cycle after a core reset ends
+     - No read slot reads memory from the first edge after a core reset until the
+       clear that follows it has ended, so the first error that can be logged comes
+       after that clear, into a log that is clear. An ``ERR_LOG`` read at the
+       first ``axi_clk`` edge after the reset ends returns 0.
+   * - Error in the first cycle after an AXI reset ends, or during it
+     - Logged as at any other time: the AXI reset does not touch the log and
+       creates no clear event. A read accepted at the first edge after the AXI
+       reset ends returns the log as it stands.
+   * - Error in a word of an entry that the window forwards
+     - Logged and counted as any other read: the lookup's result takes the window
+       entry, and its error flags and the log come from the words read.

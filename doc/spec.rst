@@ -293,7 +293,7 @@ E2     row address, enables and write word of the eight way macros             m
 E3     read word of each way, 8 x 128 bits                                     channels
 E4     corrected word and error flags of each way                              channels
 E5     hit and empty flags, channel pre-select, window key-match vector        channel tops, window
-E6     selected entry after forwarding                                         north band, centre
+E6     selected entry after forwarding; error-log stage                        north band, centre
 E7     tunnel index, sampled by the tunnel macro                               north-east
 E8     tunnel descriptor                                                       north-east
 E9     assembled result                                                        east strip
@@ -302,6 +302,11 @@ E10    ``res_valid``, ``res_data``                                             e
 
 The slot owner registered at E1 is one of: lookup, engine read, engine write,
 indirect table read, clear, or idle.
+
+The error log (section 6) has stages of its own beside the pipeline: the two row
+addresses follow the slot from E2 to E5, the error flags of the eight ways at E5
+are reduced to one candidate in the log stage at E6, and the log register is
+written at E7. None of them feeds a pipeline register.
 
 4.2 Match, select and forwarding
 --------------------------------
@@ -523,6 +528,23 @@ entry, and lookups captured after it read the damaged word through the decoder. 
 writes of a table clear are not flipped, and an armed injection stays armed
 through a requested clear.
 
+The error log ``ERR_LOG`` names one word in error, so that software can read it
+back and rewrite it with a command without reading the whole table (the interface
+specification, section 5.2). It sees the error flags of every way that a read slot
+reads, the words that the counters count, with the slot's source (lookup, engine
+read, indirect table read) and the two rows that the slot read. In the log stage
+(E6) the eight ways are reduced to one candidate: uncorrectable before corrected,
+then the lowest way index, where way index 4 x bank + way orders bank 0 before
+bank 1. The stage also notes whether more than one way was in error. At E7 the log
+takes the candidate if it is clear, or if it holds a corrected word and the
+candidate is uncorrectable. Its overflow flag rises when the slot held a word in
+error at another location than the one logged after the slot, which an 11-bit
+compare of bank, row and way decides. A clear toggle from the AXI side, detected
+against a registered copy (section 8.2), empties the log at the edge where it is
+seen, and the error of that edge is then logged as the first one. The log, its
+stage and the row registers are reset by the core reset. The log lives on ``clk``
+and is read by the AXI read multiplexer like the counters.
+
 7 Table clear
 =============
 
@@ -564,7 +586,7 @@ Which ``clk`` edges carry an ``axi_clk`` edge is not known after reset. Each eve
 that crosses between the clocks is therefore a level toggle, detected on the
 receiving side by comparison with a registered copy, and counts once in either
 phase. The toggles are the indirect request, the indirect completion, the clear
-request, the counter clear and the injection arm. The sender holds the static
+request, the counter clear, the error-log clear and the injection arm. The sender holds the static
 values that go with an event (seeds, address, write data, injection positions)
 stable from before the toggle until the completion. The testbench runs with
 ``axi_clk`` rising on odd and on even ``clk`` edges.
@@ -582,7 +604,9 @@ registered once. A command taken at the edge where ``rst_n`` is first sampled lo
 ``cmd_ready`` with the pin would leave about 20 ps between the 400 ps reset
 arrival and the 550 ps output budget. The AXI ready outputs are ANDed with
 ``s_axi_aresetn`` at the output, which the 800 ps budgets allow with 370 ps to
-spare.
+spare, and are also held low by the registered AXI reset, so the first transfer
+after an AXI reset is at the first ``axi_clk`` edge after edge R, at which the pin is
+first sampled high.
 
 Each reset acts on its domain alone. What each one drops and keeps is listed
 below.
@@ -615,6 +639,9 @@ below.
    * - Counters and ``CMD_STATUS``
      - restart from 0
      - kept
+   * - Error log ``ERR_LOG``
+     - cleared, and held clear until the reset ends
+     - kept
    * - Armed injection
      - disarmed
      - disarmed
@@ -631,9 +658,10 @@ below.
      - cleared on both sides
      - cleared on both sides
 
-Either reset clears all event toggles and their copies on both sides, with the
-other side seeing the reset through one register, so a reset creates no crossing
-event. An indirect access started while the core is in reset also ends with
+Either reset clears all event toggles and their copies on both sides. The
+receiving side's copy is reset by the sending side's registered reset, the same
+register that resets the toggle, and a difference is not taken as an event while
+that register is set, so a reset creates no crossing event. An indirect access started while the core is in reset also ends with
 SLVERR. After an AXI reset the core finishes a running indirect access (a tunnel
 write is still written) but does not signal its completion. The AXI side accepts
 no write until the core has finished that access, because the next ``IND_CTRL``
