@@ -13,7 +13,7 @@ SIGNOFF     := signoff run signoff/atikokan_cat.toml -j $(THREADS)
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: all ci test bench model pytest checks early signoff handoff clean
+.PHONY: all ci test bench model pytest pytest-ready checks early signoff handoff clean
 
 all: place
 
@@ -60,12 +60,20 @@ test: ci
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The sign-off-stage tests run under pytest, which is found or installed
+# before the long build starts, as in CI.
+pytest-ready:
+	@$(PYTHON) -c 'import pytest' 2>/dev/null || $(PYTHON) -m pip install -q pytest || true
+	@$(PYTHON) -c 'import pytest' 2>/dev/null || { \
+	    echo "signoff: pytest is not installed for $(PYTHON) and could not be installed;" \
+	         "run '$(PYTHON) -m pip install pytest' and try again" >&2; exit 1; }
+
 # The whole sign-off of the routed block, then the project's own checks on it.
 # Each part runs whatever the one before gave, and any failure fails the target.
 # RECORD=--record renews runs/signoff.csv from this run.
 RECORD ?=
 
-signoff: eco
+signoff: pytest-ready eco
 	status=0; \
 	$(SIGNOFF) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory targets-final scan-shift || status=1; \

@@ -13,15 +13,163 @@ PATCH_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 # Sources
 # ----------------------------------------------------------------------------
 
-# Release 1.0's RTL, bench and model stay as they are. The change is a patch
-# applied to a copy, so that both releases build from one checkout.
+# Release 1.0's RTL, bench, model and tests stay as they are. The change is a
+# patch applied to a copy, so that both releases build from one checkout.
 patch-sources:
 	rm -rf $(PATCH_SOURCES)
 	mkdir -p $(PATCH_SOURCES)
-	cp -r rtl tb model $(PATCH_SOURCES)/
+	cp -r rtl tb model tests $(PATCH_SOURCES)/
 	for patch in eco/rtl.patch $(wildcard eco/bench.patch); do \
 	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(PATCH_SOURCES) < $$patch; \
 	done
 
 patch-function: patch-sources
 	$(PATCH_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/patch-function
+
+# ----------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# ----------------------------------------------------------------------------
+
+# The same script and settings as release 1.0, in a work folder of its own.
+# Its netlist is sign-off's files.synth.
+PATCH_FLOW    := $(PATCH_DIR)/flow
+PATCH_NETLIST := $(PATCH_FLOW)/synth.v
+
+.PHONY: patch-synth
+
+patch-synth: patch-sources
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(abspath $(PATCH_FLOW)) RTL_FILES="$(PATCH_FILES)"
+
+# ----------------------------------------------------------------------------
+# Start layout
+# ----------------------------------------------------------------------------
+
+# Release 1.0's signed-off layout, as this checkout's unchanged flow builds
+# it. START_FLOW may name the flow folder of another build of the same
+# sources (a fresh clone of the release commit, say).
+START_FLOW  ?= $(FLOW_WORK)
+PATCH_START := $(PATCH_DIR)/start
+
+.PHONY: patch-start patch-cells
+
+patch-start: $(if $(filter $(FLOW_WORK),$(START_FLOW)),eco)
+	rm -rf $(PATCH_START)
+	mkdir -p $(PATCH_START)
+	cp $(START_FLOW)/eco.odb $(START_FLOW)/eco.gds $(START_FLOW)/synth.v \
+	   $(START_FLOW)/eco.v $(START_FLOW)/scan_chains_cts.json $(START_FLOW)/results/asap7/atikokan_cat/base/6_final.sdc \
+	   $(PATCH_START)/
+	cd $(PATCH_START) && sha256sum eco.odb eco.gds synth.v scan_chains_cts.json 6_final.sdc > SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+PATCHED_ODB := $(PATCH_DIR)/patched.odb
+
+# Deferred, so that the inputs are hashed once the stages before have run
+PATCH_CELLS_INPUTS = eco/patch_cells.py eco/cones.py $(PATCH_FLOW)/stamps/synth $(PATCH_START)/SHA256SUMS
+PATCH_CELLS_HASH   = $(call content_hash,$(PATCH_CELLS_INPUTS),$(KIT_FINGERPRINT))
+
+patch-cells: patch-synth patch-start
+	$(call run_stage,patch-cells,$(PATCH_CELLS_HASH),\
+	    mkdir -p $(PATCH_DIR)/cells && \
+	    PATCH_KIT=$(KIT_DIR) \
+	    PATCH_START_ODB=$(PATCH_START)/eco.odb \
+	    PATCH_OLD_NETLIST=$(PATCH_START)/synth.v \
+	    PATCH_NEW_NETLIST=$(PATCH_NETLIST) \
+	    PATCH_OLD_CHAINS=$(PATCH_START)/scan_chains_cts.json \
+	    PATCH_OUT_ODB=$(PATCHED_ODB) \
+	    PATCH_OUT_CHAINS=$(PATCH_DIR)/scan_chains.json \
+	    PATCH_OUT_REPORT=$(PATCH_DIR)/cells/patch.rpt \
+	        openroad -python -exit -threads $(THREADS) eco/patch_cells.py > $(PATCH_DIR)/cells/patch.log 2>&1 \
+	        || { tail -n 20 $(PATCH_DIR)/cells/patch.log; false; },\
+	    grep -v '^    ' $(PATCH_DIR)/cells/patch.rpt)
+
+# ----------------------------------------------------------------------------
+# Routing of the patch
+# ----------------------------------------------------------------------------
+
+PATCH_ORFS   = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_VARIANT=patch
+ROUTED_PATCH := $(PATCH_DIR)/routed.odb
+
+.PHONY: patch-route
+
+PATCH_ROUTE_HASH = $(call content_hash,eco/route.tcl flow/eco/checks.tcl,$(PATCH_CELLS_HASH))
+
+patch-route: patch-cells
+	$(call run_stage,patch-route,$(PATCH_ROUTE_HASH),\
+	    mkdir -p $(PATCH_DIR)/route && \
+	    $(PATCH_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/eco/route.tcl RUN_LOG_NAME_STEM=7_0_patch_route \
+	        PATCH_ROUTE_ODB=$(abspath $(PATCHED_ODB)) PATCH_ROUTE_OUT=$(abspath $(ROUTED_PATCH)) \
+	        PATCH_CHECKS_TCL=$(FLOW_DIRECTORY)/eco/checks.tcl run,\
+	    cp $(FLOW_WORK)/reports/asap7/atikokan_cat/patch/patch_route.rpt $(PATCH_DIR)/route/ && \
+	    cat $(PATCH_DIR)/route/patch_route.rpt)
+
+# ----------------------------------------------------------------------------
+# Timing round on sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/eco/timing.mk
+
+PATCH_PARASITICS := $(BUILD)/signoff/patch-input/parasitics
+PATCH_FINAL      := $(PATCH_DIR)/final
+
+.PHONY: patch-parasitics patch-timing
+
+patch-parasitics: patch-route
+	$(call run_stage,patch-parasitics,$(PATCH_ROUTE_HASH),\
+	    $(PATCH_SIGNOFF) -D layout=routed --only parasitics --out $(BUILD)/signoff/patch-input,\
+	    test -s $(PATCH_PARASITICS)/SS.spef && test -s $(PATCH_PARASITICS)/FF.spef)
+
+patch-timing: patch-parasitics
+	$(MAKE) --no-print-directory timing TIMING_VARIANT=patch_timing \
+	    TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
+	    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS))
+	cp $(FLOW_WORK)/patch_timing.odb $(PATCH_FINAL).odb
+	cp $(FLOW_WORK)/patch_timing.gds $(PATCH_FINAL).gds
+	cp $(FLOW_WORK)/patch_timing.v $(PATCH_FINAL).v
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: patch-signoff patch-targets patch-scan-shift patch-points patch-frozen-table
+
+# The frozen table is generated from the patch report and the cells that the
+# timing round moved (eco/moved.txt), and committed.
+patch-frozen-table:
+	$(PYTHON) eco/frozen_table.py --patch-report $(PATCH_DIR)/cells/patch.rpt \
+	    --moved eco/moved.txt --out signoff/atikokan_cat_eco.frozen.toml
+
+patch-targets:
+	status=0; \
+	$(PYTHON) $(TARGET_CHECKS) --stage final \
+	    --odb $(PATCH_FINAL).odb --floorplan $(START_FLOW)/floorplan.odb \
+	    --spef $(BUILD)/signoff/atikokan_cat_eco/parasitics \
+	    --work $(BUILD)/checks/patch-targets || status=1; \
+	$(PYTHON) tests/targets/check_macro_power.py $(BUILD)/signoff/atikokan_cat_eco/power/instances.tsv || status=1; \
+	exit $$status
+
+patch-scan-shift:
+	$(PYTHON) tests/scan/scan_shift.py --odb $(PATCH_FINAL).odb --chains $(PATCH_DIR)/scan_chains.json \
+	    --kit $(KIT_DIR) --work $(BUILD)/checks/patch-scan --threads $(THREADS)
+
+# Equivalence points that sign-off's equiv leaves undecided, checked against
+# release 1.0: the same cone as in its signed-off layout, and RTL proved equal
+PATCH_RTL_EQUIV := $(BUILD)/checks/patch-rtl-equiv
+
+patch-points:
+	mkdir -p $(PATCH_RTL_EQUIV)
+	$(PYTHON) eco/rtl_equiv.py --old design.json --new eco/design.json \
+	    --points $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt \
+	    --models tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv tests/models/ICGx1_ASAP7_75t_L.sv \
+	    --work $(PATCH_RTL_EQUIV)
+	$(PYTHON) eco/check_points.py --points $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt \
+	    --start $(PATCH_START)/eco.v --final $(PATCH_FINAL).v \
+	    --rtl-log $(PATCH_RTL_EQUIV)/equiv.log --kit $(KIT_DIR)
+
+patch-signoff: pytest-ready patch-timing
+	status=0; \
+	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory patch-targets patch-scan-shift patch-points || status=1; \
+	exit $$status

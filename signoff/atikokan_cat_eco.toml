@@ -2,7 +2,8 @@
 # atikokan_cat_eco.toml    Sign-off of release 1.1, the error-log ECO
 # ============================================================================
 
-include  = ["signoff/atikokan_cat.limits.toml", "signoff/power_sources.toml"]
+include  = ["signoff/atikokan_cat.limits.toml", "signoff/power_sources.toml",
+            "signoff/atikokan_cat_eco.frozen.toml"]
 design   = "eco/design.json"
 patience = 4
 
@@ -17,16 +18,6 @@ layout = "final"
 synth = "build/patch/flow/synth.v"
 odb   = "build/patch/$layout.odb"
 gds   = "build/patch/$layout.gds"
-
-# ----------------------------------------------------------------------------
-# Start of the ECO
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/flow/eco.odb"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 is release 1.0's signed-off layout with the error log patched in"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,578 @@
+# ============================================================================
+# patch_cells.py    Copy the changed logic cones into the start layout
+# ============================================================================
+
+import collections
+import hashlib
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+START_ODB   = os.environ["PATCH_START_ODB"]
+OLD_NETLIST = os.environ["PATCH_OLD_NETLIST"]
+NEW_NETLIST = os.environ["PATCH_NEW_NETLIST"]
+OLD_CHAINS  = os.environ["PATCH_OLD_CHAINS"]
+OUT_ODB     = os.environ["PATCH_OUT_ODB"]
+OUT_CHAINS  = os.environ["PATCH_OUT_CHAINS"]
+OUT_REPORT  = os.environ["PATCH_OUT_REPORT"]
+
+KIT         = os.environ["PATCH_KIT"]
+WORK        = os.path.dirname(OUT_REPORT)
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cones import BUFFER, SEQUENTIAL, Netlist, PatchError, read_liberty, simulate  # noqa: E402
+
+SCAN_TWIN = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$")
+
+report_lines = []
+
+
+def report(text=""):
+    print(text)
+    report_lines.append(text)
+
+
+def fail(text):
+    report("patch: ERROR " + text)
+    with open(OUT_REPORT, "w") as handle:
+        handle.write("\n".join(report_lines) + "\n")
+    sys.exit(1)
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def base_function(master):
+    return re.sub(r"x(p?\d+(p\d+)?)f?_ASAP7_75t_\w+$", "", master)
+
+
+# ----------------------------------------------------------------------------
+# Start database
+# ----------------------------------------------------------------------------
+
+tech   = Tech()
+design = Design(tech)
+design.readDb(START_ODB)
+db     = tech.getDB()
+block  = db.getChip().getBlock()
+
+try:
+    liberty = read_liberty(KIT)
+except PatchError as error:
+    fail(str(error))
+
+
+def master_outputs(master_name):
+    if master_name not in liberty:
+        fail(f"cell {master_name} is not in the Liberty files")
+    return {pin.rstrip("[]") for pin, (direction, function) in liberty[master_name].items()
+            if direction == "output"}
+
+
+# ----------------------------------------------------------------------------
+# Changed cones
+# ----------------------------------------------------------------------------
+
+try:
+    old = Netlist(OLD_NETLIST, liberty)
+    new = Netlist(NEW_NETLIST, liberty)
+except PatchError as error:
+    fail(str(error))
+old_endpoints = old.endpoints()
+new_endpoints = new.endpoints()
+
+# Every gate of the old netlist, by signature, for reuse
+for net in old.driver:
+    old.signature(net)
+
+removed_endpoints = sorted(set(old_endpoints) - set(new_endpoints))
+removed_registers = sorted({name for name, pin in removed_endpoints if name != "port"})
+if removed_registers:
+    fail(f"{len(removed_registers)} boundary cells of release 1.0 are gone: {removed_registers[:5]}")
+
+added_cells = sorted({name for name, pin in new_endpoints
+                      if name != "port" and name not in old.cells})
+# Synthesis maps unchanged logic differently where the netlist around it
+# changed, so cones that differ in structure are simulated on shared random
+# boundary values, eight rounds of 65,536 patterns. Those whose values differ
+# are copied, and so is every cone that reads a new register. Sign-off's
+# equivalence check proves the patched layout against the new netlist.
+PATTERNS  = 65536
+ROUNDS    = 8
+different = sorted(key for key, value in new_endpoints.items()
+                   if key in old_endpoints and old_endpoints[key] != value)
+simulated  = set()
+old_traces = collections.defaultdict(bytes)
+new_traces = collections.defaultdict(bytes)
+
+
+def trace(value):
+    return hashlib.blake2b(value.to_bytes(PATTERNS // 8, "little"), digest_size=16).digest()
+
+
+try:
+    for seed in range(1, ROUNDS + 1):
+        (old_values, old_nets), (new_values, new_nets) = simulate([old, new], PATTERNS, seed)
+        simulated |= {key for key in different if old_values[key] != new_values[key]}
+        for net, value in old_nets.items():
+            old_traces[net] += trace(value)
+        for net, value in new_nets.items():
+            new_traces[net] += trace(value)
+        del old_nets, new_nets
+except PatchError as error:
+    fail(str(error))
+
+# Old gate nets by their simulated values, for reuse in the copied cones.
+# Nets that held one value throughout are left out.
+constant_traces = {trace(0) * ROUNDS, trace((1 << PATTERNS) - 1) * ROUNDS}
+old_by_trace = {}
+for net, value in old_traces.items():
+    if value not in constant_traces:
+        old_by_trace.setdefault(value, net)
+
+new_boundaries = {name for name, pin in new_endpoints if name != "port" and name not in old.cells}
+
+
+def reads_new_register(endpoint):
+    for net in new.cone(new.endpoint_net(endpoint)) + [new.endpoint_net(endpoint)]:
+        if net in new.driver:
+            name, pin = new.driver[net]
+            for p, source in new.inputs(name) if not new.boundary(name) else []:
+                key = new.boundary_key(source)
+                if key and key[0] == "boundary" and key[1] in new_boundaries:
+                    return True
+            if new.boundary(name) and name in new_boundaries:
+                return True
+    return False
+
+
+reading = {key for key in different if reads_new_register(key)}
+changed = sorted(simulated | reading)
+same    = [key for key in different if key not in simulated and key not in reading]
+clock_changes = [key for key in changed if key[1] in ("CLK", "GCLK")]
+if clock_changes:
+    fail(f"clock pins changed, which the patch does not handle: {clock_changes[:5]}")
+
+report("Patch of the start layout")
+report(f"  start database       {START_ODB}")
+report(f"  old netlist          {OLD_NETLIST} ({len(old.cells)} cells)")
+report(f"  new netlist          {NEW_NETLIST} ({len(new.cells)} cells)")
+report(f"  added boundary cells {len(added_cells)}")
+report(f"  restructured cones   {len(different)}, {len(simulated)} differ in simulation "
+       f"({ROUNDS} x {PATTERNS} patterns), {len(reading)} read a new register, {len(same)} kept")
+report(f"  changed inputs       {len(changed)} on {len({n for n, p in changed})} existing cells")
+for name, pin in changed:
+    report(f"    {name}/{pin}")
+
+# ----------------------------------------------------------------------------
+# New boundary cells
+# ----------------------------------------------------------------------------
+
+created_insts = []
+created_nets  = []
+net_counter   = [0]
+
+
+def new_net():
+    while True:
+        net_counter[0] += 1
+        name = f"patch_net_{net_counter[0]}"
+        if block.findNet(name) is None:
+            break
+    net = odb.dbNet_create(block, name)
+    created_nets.append(net)
+    return net
+
+
+def create_inst(master_name, name):
+    master = db.findMaster(master_name)
+    if master is None:
+        fail(f"master {master_name} is not in the libraries")
+    inst = odb.dbInst_create(block, master, name)
+    if inst is None:
+        fail(f"instance {name} could not be created")
+    created_insts.append(inst)
+    return inst
+
+
+scan_enable = block.findBTerm("scan_en")
+if scan_enable is None:
+    fail("the start database has no scan_en port")
+
+for name in added_cells:
+    master = new.cells[name][0]
+    match = SCAN_TWIN.match(master)
+    if not match:
+        fail(f"added cell {name} is a {master}, which has no scan twin here")
+    inst = create_inst(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}", odb_name(name))
+    inst.findITerm("QN").connect(new_net())
+
+# ----------------------------------------------------------------------------
+# Cone copy
+# ----------------------------------------------------------------------------
+
+resolved     = {}
+reused_gates = collections.Counter()
+gate_counter = [0]
+
+
+def port_net(port):
+    bterm = block.findBTerm(port)
+    if bterm is None:
+        fail(f"port {port} is not in the start database")
+    net = bterm.getNet()
+    loads = [term for term in net.getITerms() if term.isInputSignal()]
+    if len(loads) == 1 and BUFFER.match(loads[0].getInst().getMaster().getName()):
+        buffer = loads[0].getInst()
+        return buffer.findITerm("Y").getNet()
+    return net
+
+
+def boundary_net(name, pin):
+    inst = block.findInst(odb_name(name))
+    if inst is None:
+        fail(f"boundary cell {name} is not in the start database")
+    term = inst.findITerm(pin)
+    if term is None:
+        fail(f"{name} has no pin {pin} in the start database")
+    net = term.getNet()
+    if net is None:
+        net = new_net()
+        term.connect(net)
+    return net
+
+
+def reusable(signature):
+    """The start database's net for a gate of release 1.0's netlist."""
+    if signature not in old.gate_of:
+        return None
+    name, pin = old.gate_of[signature]
+    inst = block.findInst(odb_name(name))
+    if inst is None:
+        return None
+    if base_function(inst.getMaster().getName()) != base_function(old.cells[name][0]):
+        return None
+    term = inst.findITerm(pin)
+    if term is None or term.getNet() is None:
+        return None
+    reused_gates[base_function(inst.getMaster().getName())] += 1
+    return term.getNet()
+
+
+def reusable_net(old_net):
+    """The start database's net for a gate net of release 1.0's netlist that
+    simulates to the same values."""
+    name, pin = old.driver[old_net]
+    inst = block.findInst(odb_name(name))
+    if inst is None:
+        return None
+    if base_function(inst.getMaster().getName()) != base_function(old.cells[name][0]):
+        return None
+    term = inst.findITerm(pin)
+    if term is None or term.getNet() is None:
+        return None
+    simulated_reuse[0] += 1
+    return term.getNet()
+
+
+simulated_reuse = [0]
+
+
+def resolve(net):
+    """The start database's net that carries the new netlist's net."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        signature = new.signature(current)
+        if signature in resolved:
+            stack.pop()
+            continue
+        if current not in new.driver:
+            if current not in new.ports:
+                fail(f"net {current} of the new netlist has no driver")
+            resolved[signature] = port_net(current)
+            stack.pop()
+            continue
+        name, pin = new.driver[current]
+        master, pins = new.cells[name]
+        if new.boundary(name):
+            resolved[signature] = boundary_net(name, pin)
+            stack.pop()
+            continue
+        inputs = [(p, n) for p, n in sorted(pins.items()) if p not in master_outputs(master)]
+        if BUFFER.match(master):
+            source = new.signature(inputs[0][1])
+            if source not in resolved:
+                stack.append(inputs[0][1])
+                continue
+            resolved[signature] = resolved[source]
+            stack.pop()
+            continue
+        found = reusable(signature)
+        if found is None and new_traces.get(current) in old_by_trace:
+            found = reusable_net(old_by_trace[new_traces[current]])
+        if found is not None:
+            resolved[signature] = found
+            stack.pop()
+            continue
+        waiting = [n for p, n in inputs if new.signature(n) not in resolved]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        gate_counter[0] += 1
+        inst = create_inst(master, f"patch_{gate_counter[0]}")
+        for p, n in inputs:
+            inst.findITerm(p).connect(resolved[new.signature(n)])
+        output = new_net()
+        inst.findITerm(pin).connect(output)
+        for other, other_net in pins.items():
+            if other in master_outputs(master) and other != pin:
+                fail(f"gate {name} ({master}) has two outputs")
+        resolved[signature] = output
+        stack.pop()
+    return resolved[new.signature(net)]
+
+
+# Connect every changed or new input
+rewired     = []
+loose_nets  = []
+rerouted    = set()
+for name in added_cells:
+    master, pins = new.cells[name]
+    for pin in pins:
+        if pin not in master_outputs(master) and pin != "CLK":
+            rewired.append((name, pin))
+rewired += [(name, pin) for name, pin in changed]
+
+def endpoint_term(name, pin):
+    """The start database's pin that the new netlist's endpoint drives."""
+    if name != "port":
+        return block.findInst(odb_name(name)).findITerm(pin)
+    bterm = block.findBTerm(pin)
+    drivers = [term for term in bterm.getNet().getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1 or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
+        fail(f"output port {pin} has no output buffer in the start database")
+    return drivers[0].getInst().findITerm("A")
+
+
+for name, pin in rewired:
+    net = resolve(new.endpoint_net((name, pin)))
+    term = endpoint_term(name, pin)
+    previous = term.getNet()
+    if previous is not None and previous.getId() == net.getId():
+        continue
+    if previous is not None:
+        term.disconnect()
+        loose_nets.append(previous)
+        rerouted.add(previous.getName())
+    term.connect(net)
+
+# ----------------------------------------------------------------------------
+# Clocks and scan enable of the new flops
+# ----------------------------------------------------------------------------
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def net_neighbours(inst):
+    points = []
+    for term in inst.getITerms():
+        net = term.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getName() == "scan_en" or len(net.getITerms()) > 40:
+            continue
+        for other in net.getITerms():
+            other_inst = other.getInst()
+            if other_inst.getId() != inst.getId() and other_inst.isPlaced():
+                points.append(centre(other_inst))
+    return points
+
+
+# First placement guess: the mean of placed neighbours, spread to new cells
+for step in range(12):
+    for inst in created_insts:
+        points = net_neighbours(inst)
+        if points:
+            x = sum(p[0] for p in points) // len(points)
+            y = sum(p[1] for p in points) // len(points)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+
+unplaced = [inst.getName() for inst in created_insts if not inst.isPlaced()]
+if unplaced:
+    fail(f"{len(unplaced)} new cells have no placed neighbour: {unplaced[:5]}")
+
+# Existing flops on each clock, by the clock source in the new netlist
+flops_by_clock = collections.defaultdict(list)
+for name, (master, pins) in new.cells.items():
+    if name in old.cells and master.startswith("DFF"):
+        inst = block.findInst(odb_name(name))
+        if inst is not None:
+            flops_by_clock[pins.get("CLK")].append(inst)
+
+
+def nearest(insts, point, accept=lambda inst: True):
+    best, best_distance = None, None
+    for inst in insts:
+        if not accept(inst):
+            continue
+        x, y = centre(inst)
+        distance = abs(x - point[0]) + abs(y - point[1])
+        if best_distance is None or distance < best_distance:
+            best, best_distance = inst, distance
+    return best
+
+
+for name in added_cells:
+    inst = block.findInst(odb_name(name))
+    clock = new.cells[name][1].get("CLK")
+    neighbour = nearest(flops_by_clock.get(clock, []), centre(inst))
+    if neighbour is None:
+        fail(f"no start flop shares the clock {clock} of {name}")
+    inst.findITerm("CLK").connect(neighbour.findITerm("CLK").getNet())
+    inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+
+removed = []
+while loose_nets:
+    net = loose_nets.pop()
+    if net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
+        continue
+    drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1:
+        continue
+    inst = drivers[0]
+    master = inst.getMaster().getName()
+    if SEQUENTIAL.match(master) or inst.getMaster().getType() != "CORE" or inst.isDoNotTouch():
+        continue
+    for term in inst.getITerms():
+        if term.isInputSignal() and term.getNet() is not None:
+            loose_nets.append(term.getNet())
+            rerouted.add(term.getNet().getName())
+    removed.append((inst.getName(), master))
+    odb.dbInst_destroy(inst)
+    if not net.getITerms() and not net.getBTerms():
+        odb.dbNet_destroy(net)
+
+# Nets that lost their last pin
+for net in list(block.getNets()):
+    if not net.getITerms() and not net.getBTerms() and not net.isSpecial():
+        odb.dbNet_destroy(net)
+
+report(f"  gates reused         {sum(reused_gates.values())} by structure, "
+       f"{simulated_reuse[0]} by simulated value")
+report(f"  cells created        {len(created_insts)} ({len(added_cells)} flops, "
+       f"{gate_counter[0]} gates)")
+report(f"  start cells removed  {len(removed)}")
+for name, master in sorted(removed):
+    report(f"    {name} ({master})")
+
+created_by_master = collections.Counter(inst.getMaster().getName() for inst in created_insts)
+report("  created masters      " + ", ".join(f"{m} {c}" for m, c in sorted(created_by_master.items())))
+
+# ----------------------------------------------------------------------------
+# Placement in free sites
+# ----------------------------------------------------------------------------
+
+# Fill is taken out and put back after routing. Every start cell is locked,
+# so only the new cells are legalised.
+design.evalTclString("remove_fillers")
+created_ids = {inst.getId() for inst in created_insts}
+locked = []
+for inst in block.getInsts():
+    if inst.getId() not in created_ids and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+
+design.evalTclString("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+design.evalTclString("check_placement -verbose")
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+chains = json.load(open(OLD_CHAINS))
+position = {}
+for chain in chains["chains"]:
+    for index, flop in enumerate(chain["flops"]):
+        position[flop] = chain["chain"]
+
+inserted = []
+for name in added_cells:
+    inst = block.findInst(odb_name(name))
+    clock = new.cells[name][1].get("CLK")
+    clock_chains = [c for c in chains["chains"] if c["clock"] == clock]
+    if not clock_chains:
+        fail(f"no scan chain holds the clock {clock} of {name}")
+    candidates = []
+    for chain in clock_chains:
+        for index, flop in enumerate(chain["flops"][:-1]):
+            candidates.append((chain, index, block.findInst(flop)))
+    best = None
+    for chain, index, flop in candidates:
+        if flop is None:
+            fail(f"chain flop {chain['flops'][index]} is not in the start database")
+        x, y = centre(flop)
+        px, py = centre(inst)
+        distance = abs(x - px) + abs(y - py)
+        if best is None or distance < best[0]:
+            best = (distance, chain, index)
+    distance, chain, index = best
+    successor = block.findInst(chain["flops"][index + 1])
+    scan_input = successor.findITerm("SI")
+    net = scan_input.getNet()
+    scan_input.disconnect()
+    inst.findITerm("SI").connect(net)
+    scan_input.connect(inst.findITerm("QN").getNet())
+    chain["flops"].insert(index + 1, inst.getName())
+    chain["length"] = len(chain["flops"])
+    inserted.append((inst.getName(), chain["chain"], index + 1, distance / 1000.0))
+
+report("  scan insertion (flop, chain, position, distance to the previous flop in um)")
+for name, chain, index, distance in inserted:
+    report(f"    {name} chain {chain} at {index}, {distance:.1f}")
+report("  chain lengths        " + ", ".join(f"{c['chain']}: {c['length']}" for c in chains["chains"]))
+
+with open(OUT_CHAINS, "w") as handle:
+    json.dump(chains, handle, indent=1)
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+
+# Every net with a new, removed or moved pin is routed again
+touched = set(rerouted)
+for inst in created_insts:
+    for term in inst.getITerms():
+        if term.getNet() is not None:
+            touched.add(term.getNet().getName())
+for name, pin in rewired:
+    net = endpoint_term(name, pin).getNet()
+    if net is not None:
+        touched.add(net.getName())
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is not None and not net.isSpecial() and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+with open(OUT_REPORT.replace(".rpt", "_nets.txt"), "w") as handle:
+    handle.write("\n".join(sorted(touched)) + "\n")
+
+report(f"  nets to route        {len(touched)}")
+
+odb.write_db(db, OUT_ODB)
+with open(OUT_REPORT, "w") as handle:
+    handle.write("\n".join(report_lines) + "\n")
