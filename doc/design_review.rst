@@ -178,3 +178,96 @@ delete followed by an insert, the same-row rule, the throughput and window depth
 the macro pin bands and orientations, the pin counts per edge, the per-stage timing
 at SS, SRAM hold at FF, the 1 ns crossing between the clocks, static IR drop, the
 scan chain lengths and the SLVT allowance.
+
+3 Release 1.1 error log
+=======================
+
+The error log of release 1.1 (the interface specification, section 5.2) was
+reviewed before its RTL by a reviewer who had only the requirements, the
+specification and the change. The reviewer worked a clear meeting an error, an
+error during a table clear, during each reset alone and just after it, an error in
+an entry that the window forwards, several words in error in one slot, and the
+rewrite of a logged word. The findings and the runs that cover them are listed
+below. Bench steps are named as the testbench prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - One word with a single error is looked up again and again. Under the rule
+       "every further error while valid sets the overflow flag", each repeat read
+       sets it within a microsecond, so software can never tell one bad word from
+       many.
+     - high
+     - The overflow flag rises only for a word at another location than the one
+       logged. A corrected word there that turns uncorrectable replaces the entry
+       without overflow.
+     - bench run test=ecc, steps "repeat reads of the logged word" and "the
+       logged word turns uncorrectable", and the model tests of the log
+   * - L-2
+     - Software cannot rewrite the logged word through the indirect access,
+       because indirect table writes are refused with SLVERR.
+     - medium
+     - The word is read back through the indirect access and rewritten with a
+       command, an insert of the read-back entry or a clear location.
+     - bench run test=ecc, step "the logged word rewritten while the window
+       forwards it"
+   * - L-3
+     - With the text "seen through one register", the core's copy of a clear
+       toggle could reset one edge before the toggle, and an AXI reset after an
+       odd number of clears would then clear the log.
+     - medium
+     - The copy is reset by the sending side's registered reset, and a difference
+       is ignored while that reset is set (specification, section 8.3). The RTL of
+       release 1.0 already did so for every toggle.
+     - bench runs test=axi_reset and test=reset_events, step "error log cleared
+       an odd number of times before an AXI reset"
+   * - L-4
+     - The text let a write be accepted at edge R of an AXI reset while the AXI
+       logic is still in reset, so the clear and its B response would be lost.
+     - medium
+     - The ready outputs are also held low by the registered AXI reset, and the
+       text gives the first transfer at the first ``axi_clk`` edge after R.
+     - bench run test=axi_reset, step "clearing write at the AXI release"
+   * - L-5
+     - A read at the first ``axi_clk`` edge of a core reset returns the log from
+       before the reset, against "reads 0 at A".
+     - low
+     - The text gives 0 from the first ``axi_clk`` edge after A + 1.
+     - bench run test=core_reset, step "error log after the core resets"
+   * - L-6
+     - "Three edges before the slot is counted" holds for lookups only.
+     - low
+     - The sentence was removed. The log is written at E7 of the read slot.
+     - text only, no test
+   * - L-7
+     - The row for two words in one slot read as one increment of one counter.
+     - low
+     - Each error counter whose kind occurs in the slot counts it once.
+     - bench run test=ecc, step "two words in error in one slot"
+   * - L-8
+     - "Nothing is logged while a clear runs" is false for slots read just
+       before the clear's first row, which reach the log up to six edges into
+       the clear.
+     - low
+     - The text states it, and that a logged location may already hold the
+       cleared word.
+     - text only, no test
+   * - L-9
+     - ``ERR_LOG`` was marked read-only although a write of 1 to bit 0 clears
+       it, and the map's reset sentence left it out.
+     - low
+     - The map marks it RO/W1C and names it among what the core reset clears.
+     - bench run test=ecc, step "writes to ERR_LOG that clear nothing"
+
+The review found sound: the clear meeting an error at the same edge, one edge
+before and one after, and the read after the B response; the order of several
+words in one slot; the window forwarding case; lookups around a table clear;
+the core reset cases; the location layout against ``IND_ADDR``; and an unchanged
+result, latency and counters.

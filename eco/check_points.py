@@ -32,9 +32,9 @@ def read_liberty(kit, masters):
     files = glob.glob(os.path.join(kit, "lib", "NLDM", "*VT_SS_*.lib*"))
     for index, path in enumerate(files):
         suffix = ".lib.gz" if path.endswith(".gz") else ".lib"
-        os.symlink(path, os.path.join(scratch, "lib", "NLDM", f"flavour{index}_LVT_SS_{suffix}"))
+        os.symlink(os.path.abspath(path), os.path.join(scratch, "lib", "NLDM", f"flavour{index}_LVT_SS_{suffix}"))
     for path in glob.glob(os.path.join(kit, "lib", "NLDM", "fakeram_*.lib")):
-        os.symlink(path, os.path.join(scratch, "lib", "NLDM", os.path.basename(path)))
+        os.symlink(os.path.abspath(path), os.path.join(scratch, "lib", "NLDM", os.path.basename(path)))
     try:
         liberty = cones.read_liberty(scratch)
     finally:
@@ -76,6 +76,20 @@ class LayoutNetlist(cones.Netlist):
         return self.signatures[net]
 
 
+def without_port_aliases(path, scratch):
+    """A copy of a layout netlist without its assigns, each of which must only
+    name an output port after an internal net (the scan outputs)."""
+    text = open(path).read()
+    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\S+?);", text, re.M))
+    for left in re.findall(r"^\s*assign\s+(\S+?)(?:\[\d+\])?\s*=", text, re.M):
+        if left not in outputs:
+            raise cones.PatchError(f"{path}: assign to {left}, which is not an output port")
+    copy = scratch + os.path.basename(path)
+    with open(copy, "w") as handle:
+        handle.write(re.sub(r"^\s*assign\s[^;]*;\s*$", "", text, flags=re.M))
+    return copy
+
+
 def masters_of(path):
     return set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+|fakeram_\w+)\s", open(path).read(), re.M))
 
@@ -93,16 +107,19 @@ def register_pin(netlist, name):
     return found[0], "D"
 
 
-def unproven_rtl(log):
-    """Registers whose RTL equivalence yosys left unproven, from equiv_status."""
-    text = open(log).read()
-    if "equiv_status" not in text and "Found" not in text:
-        raise cones.PatchError(f"{log} holds no equiv_status result")
-    match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", text)
-    if not match:
+def proven_rtl(log):
+    """Wire bits whose RTL equivalence equiv_simple proved, from its log."""
+    text = open(log, errors="replace").read()
+    summary = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven "
+                        r"and (\d+) are unproven", text)
+    if not summary:
         raise cones.PatchError(f"{log}: the equiv_status summary is missing")
-    names = set(re.findall(r"Unproven \$equiv \S+: \\?(\S+) \\?\S+", text))
-    return int(match.group(1)), int(match.group(3)), names
+    proven = set()
+    for name, bit, result in re.findall(r"Trying to prove \$equiv for \\?(\S+?)(?: \[(\d+)\])?:\S*\s*\n?\s*(success|failed)",
+                                        text):
+        if result == "success":
+            proven.add(f"{name}[{bit}]" if bit else name)
+    return int(summary.group(1)), int(summary.group(3)), proven
 
 
 def main():
@@ -126,9 +143,11 @@ def main():
     try:
         masters = masters_of(arguments.start) | masters_of(arguments.final)
         liberty = read_liberty(arguments.kit, masters)
-        start = LayoutNetlist(arguments.start, liberty)
-        final = LayoutNetlist(arguments.final, liberty)
-        total, unproven, unproven_names = unproven_rtl(arguments.rtl_log)
+        scratch = tempfile.mkdtemp(prefix="check_points_netlists_")
+        start = LayoutNetlist(without_port_aliases(arguments.start, os.path.join(scratch, "start") + "_"), liberty)
+        final = LayoutNetlist(without_port_aliases(arguments.final, os.path.join(scratch, "final") + "_"), liberty)
+        shutil.rmtree(scratch)
+        total, unproven, proven = proven_rtl(arguments.rtl_log)
     except cones.PatchError as error:
         sys.exit(f"check_points: {error}")
 
@@ -144,14 +163,14 @@ def main():
         final_value = final.signature(final.cells[final_cell][1][pin])
         if start_value != final_value:
             failures.append(f"{point}: its cone differs from release 1.0's")
-        register = re.sub(r"\[\d+\]$", "", point.split("/")[0])
-        if register in unproven_names:
-            failures.append(f"{point}: its RTL equivalence is unproven")
+        wire_bit = point.replace("/", ".")
+        if wire_bit not in proven:
+            failures.append(f"{point}: its RTL equivalence is not proven")
 
     print(f"points: {len(points)} undecided by equiv")
     print(f"layout cones equal to release 1.0's: {len(points) - sum('cone' in f for f in failures)}")
-    print(f"RTL equivalence: {total} equiv cells, {unproven} unproven, none of them a point"
-          if not any("RTL" in f for f in failures) else "RTL equivalence: points unproven")
+    print(f"RTL equivalence: {total} equiv cells selected, {unproven} unproven, "
+          f"{len(points) - sum('RTL' in f for f in failures)} points proven")
     for failure in failures:
         print("FAIL " + failure)
     print("check_points: " + ("FAIL" if failures else "PASS"))

@@ -173,3 +173,17 @@ patch-signoff: pytest-ready patch-timing
 	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory patch-targets patch-scan-shift patch-points || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+
+.PHONY: patch-bench-1.0 patch-pytest
+
+# Release 1.0's testbench, unchanged, on the changed RTL
+patch-bench-1.0: patch-sources
+	$(MAKE) --no-print-directory bench RTL_FILES="$(PATCH_FILES)" BENCH_DIR=$(PATCH_DIR)/bench-1.0
+
+# The model's tests in the patched copy
+patch-pytest: patch-sources
+	cd $(PATCH_SOURCES) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_error_log.py
