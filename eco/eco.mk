@@ -15,13 +15,20 @@ PATCH_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 # Release 1.0's RTL, bench, model and tests stay as they are. The change is a
 # patch applied to a copy, so that both releases build from one checkout.
+# The copy is replaced only when its content changes, so that runs reading it
+# are not disturbed.
 patch-sources:
-	rm -rf $(PATCH_SOURCES)
-	mkdir -p $(PATCH_SOURCES)
-	cp -r rtl tb model tests $(PATCH_SOURCES)/
+	rm -rf $(PATCH_SOURCES).new
+	mkdir -p $(PATCH_SOURCES).new
+	cp -r rtl tb model tests $(PATCH_SOURCES).new/
 	for patch in eco/rtl.patch $(wildcard eco/bench.patch); do \
-	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(PATCH_SOURCES) < $$patch; \
+	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(PATCH_SOURCES).new < $$patch; \
 	done
+	if diff -rq $(PATCH_SOURCES).new $(PATCH_SOURCES) >/dev/null 2>&1; then \
+	    rm -rf $(PATCH_SOURCES).new; \
+	else \
+	    rm -rf $(PATCH_SOURCES) && mv $(PATCH_SOURCES).new $(PATCH_SOURCES); \
+	fi
 
 patch-function: patch-sources
 	$(PATCH_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/patch-function

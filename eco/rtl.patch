@@ -131,10 +131,10 @@ index 3c9ecc5..e8bf4ff 100644
              ADDR_IND_CTRL:      read_value = 32'd0;
 diff --git a/rtl/cat_error_log.sv b/rtl/cat_error_log.sv
 new file mode 100644
-index 0000000..1dea899
+index 0000000..e4f0421
 --- /dev/null
 +++ b/rtl/cat_error_log.sv
-@@ -0,0 +1,179 @@
+@@ -0,0 +1,187 @@
 +// ============================================================================
 +// cat_error_log.sv    Log of the first stored word in error
 +// ============================================================================
@@ -161,9 +161,13 @@ index 0000000..1dea899
 +    localparam logic [1:0] SOURCE_INDIRECT = 2'd2;
 +
 +    // ------------------------------------------------------------------------
-+    // Rows of the slot, E3 to E5
++    // Rows of the slot, E2 to E5
 +    // ------------------------------------------------------------------------
 +
++    // The bank port registers the rows at E1, and the ways' flags reach E5
++    // four edges later.
++    logic [7:0] row0_e2;
++    logic [7:0] row1_e2;
 +    logic [7:0] row0_e3;
 +    logic [7:0] row1_e3;
 +    logic [7:0] row0_e4;
@@ -173,6 +177,8 @@ index 0000000..1dea899
 +
 +    always_ff @(posedge clk) begin
 +        if (core_reset_q) begin
++            row0_e2 <= 8'd0;
++            row1_e2 <= 8'd0;
 +            row0_e3 <= 8'd0;
 +            row1_e3 <= 8'd0;
 +            row0_e4 <= 8'd0;
@@ -181,8 +187,10 @@ index 0000000..1dea899
 +            row1_e5 <= 8'd0;
 +        end
 +        else begin
-+            row0_e3 <= address0;
-+            row1_e3 <= address1;
++            row0_e2 <= address0;
++            row1_e2 <= address1;
++            row0_e3 <= row0_e2;
++            row1_e3 <= row1_e2;
 +            row0_e4 <= row0_e3;
 +            row1_e4 <= row1_e3;
 +            row0_e5 <= row0_e4;
