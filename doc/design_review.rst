@@ -266,6 +266,28 @@ below. Bench steps are named as the testbench prints them.
      - The map marks it RO/W1C and names it among what the core reset clears.
      - bench run test=ecc, step "writes to ERR_LOG that clear nothing"
 
+Row B-2 was found by the testbench's error-log steps on the first RTL of the log,
+whose runs failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-2
+     - The rows of a slot reached the log stage through three registers, but the
+       bank port registers them at E1 and the ways' flags reach E5 four edges
+       later. The log named the row of the next slot (row 0x6c for a word in
+       error at row 0x43).
+     - high
+     - A fourth row register, so that the rows follow the slot from E2 to E5.
+     - bench runs test=ecc, test=core_reset and test=axi_reset, which failed on
+       the first RTL
+
 The review found sound: the clear meeting an error at the same edge, one edge
 before and one after, and the read after the B response; the order of several
 words in one slot; the window forwarding case; lookups around a table clear;

@@ -7,22 +7,23 @@ with ideal clocks at placement and propagated clocks from the tree on. The GDS
 rows are whole sign-off runs on extracted parasitics, worst of both modes and
 all corners. Hold is at FF. Area is the standard-cell area.
 
-======================  ==========  ========  ========  =========  ========  ======  ==============  ============
-Run                     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)      Cells
-======================  ==========  ========  ========  =========  ========  ======  ==============  ============
-placement-depth8        placement   -14.4     -165      -4.2       n/a       n/a     not recorded    27,778
-placement-depth12       placement   -48.2     -1,478    n/a        n/a       n/a     not recorded    not recorded
-placement-depth12-crc   placement   -0.4      -0.4      -10.8      n/a       n/a     not recorded    not recorded
-cts-leaves              clock tree  not run   not run   -80.9      n/a       n/a     stopped         stopped
-cts-stepped             clock tree  +0.3      0         +19.9      n/a       n/a     not recorded    not recorded
-cts-final-hook          clock tree  +1.3      0         +19.6      n/a       n/a     not recorded    44,184
-signoff-first           GDS         -13.9     -81.4     +7.8       0         0       6,426.2         not recorded
-eco-first               GDS, ECO    +7.7      0         +7.9       0         0       6,426.9         44,979
-reset-events            GDS         -4.1      -6.1      -10.5      0         n/a     not recorded    not recorded
-eco-pin-access          GDS, ECO    +3.9      0         +5.6       0         0       6,382.3         44,500
-closure-tree            clock tree  +0.6      0         +9.9       n/a       n/a     5,663.1         34,091
-closure                 GDS, ECO    +6.0      0         +2.0       0         0       5,677.0         34,256
-======================  ==========  ========  ========  =========  ========  ======  ==============  ============
+======================  ==========  ========  ========  =========  ========  ========  ==============  ============
+Run                     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Area (um2)      Cells
+======================  ==========  ========  ========  =========  ========  ========  ==============  ============
+placement-depth8        placement   -14.4     -165      -4.2       n/a       n/a       not recorded    27,778
+placement-depth12       placement   -48.2     -1,478    n/a        n/a       n/a       not recorded    not recorded
+placement-depth12-crc   placement   -0.4      -0.4      -10.8      n/a       n/a       not recorded    not recorded
+cts-leaves              clock tree  not run   not run   -80.9      n/a       n/a       stopped         stopped
+cts-stepped             clock tree  +0.3      0         +19.9      n/a       n/a       not recorded    not recorded
+cts-final-hook          clock tree  +1.3      0         +19.6      n/a       n/a       not recorded    44,184
+signoff-first           GDS         -13.9     -81.4     +7.8       0         0         6,426.2         not recorded
+eco-first               GDS, ECO    +7.7      0         +7.9       0         0         6,426.9         44,979
+reset-events            GDS         -4.1      -6.1      -10.5      0         n/a       not recorded    not recorded
+eco-pin-access          GDS, ECO    +3.9      0         +5.6       0         0         6,382.3         44,500
+closure-tree            clock tree  +0.6      0         +9.9       n/a       n/a       5,663.1         34,091
+closure                 GDS, ECO    +6.0      0         +2.0       0         0         5,677.0         34,256
+release-1.1-first       GDS, patch  +7.0      0         +8.6       0         not run   5,745.6         34,757
+======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
 35,981 instances at depth 12, and 44,184 standard cells after the final tree.
@@ -41,3 +42,10 @@ sign-off run, SIGNOFF PASS from an empty build (run record closure.rst). The
 hold buffer trials at the tree stage are in hold-at-cause.rst, and the
 comparison of the flow's parasitics with sign-off's in flow-correlation.rst.
 Cells are standard cells without taps, fill and decap.
+
+The row release-1.1-first is the first run of the release 1.1 ECO, release
+1.0's layout patched with the first RTL of the error log, whose bench failed
+(run record release-1.1.rst). Its slacks come from the timing reports of a
+sign-off run stopped before DRC, and its cells and area are standard cells
+without taps, fill and decap, counted from the database in the same way as
+release 1.0's 34,254 cells and 5,676.9 um2.
