@@ -52,7 +52,7 @@ checks: place
 	openroad -python -exit tests/check_floorplan.py
 	cmp $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml
 
-ci: function place early checks pytest patch-function patch-pytest
+ci: function place early checks pytest patch-bench patch-pytest
 
 test: ci
 

@@ -7,7 +7,7 @@ PATCH_SOURCES := $(PATCH_DIR)/src
 PATCH_SIGNOFF := signoff run signoff/atikokan_cat_eco.toml -j $(THREADS)
 PATCH_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: patch-sources patch-function
+.PHONY: patch-sources patch-function patch-bench
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -32,6 +32,10 @@ patch-sources:
 
 patch-function: patch-sources
 	$(PATCH_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/patch-function
+
+# The part of the function checks that CI runs; mutants run in patch-function
+patch-bench: patch-sources
+	$(PATCH_SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/patch-bench
 
 # ----------------------------------------------------------------------------
 # Synthesis of the changed RTL
