@@ -13,7 +13,7 @@ SIGNOFF     := signoff run signoff/atikokan_cat.toml -j $(THREADS)
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: all ci test bench model pytest pytest-ready checks early signoff handoff clean
+.PHONY: all ci test bench model pytest pytest-ready checks early signoff signoff-1.0 handoff clean
 
 all: place
 
@@ -68,12 +68,18 @@ pytest-ready:
 	    echo "signoff: pytest is not installed for $(PYTHON) and could not be installed;" \
 	         "run '$(PYTHON) -m pip install pytest' and try again" >&2; exit 1; }
 
-# The whole sign-off of the routed block, then the project's own checks on it.
-# Each part runs whatever the one before gave, and any failure fails the target.
-# RECORD=--record renews runs/signoff.csv from this run.
+# The whole sign-off of release 1.1 (eco/eco.mk): release 1.0's layout rebuilt
+# as the start, the patch, its timing round, the sign-off run and the
+# project's own checks on it. RECORD=--record adds the run's figures to
+# runs/signoff.csv under the name atikokan_cat_eco.
 RECORD ?=
 
-signoff: pytest-ready eco
+signoff: patch-signoff
+
+# Release 1.0 as its own commit signs it off: the whole sign-off of the routed
+# block, then the project's own checks on it. Each part runs whatever the one
+# before gave, and any failure fails the target.
+signoff-1.0: pytest-ready eco
 	status=0; \
 	$(SIGNOFF) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory targets-final scan-shift || status=1; \
@@ -84,7 +90,8 @@ signoff: pytest-ready eco
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The views for chip integration, from the saved databases alone
+# The views for chip integration, from the saved databases alone: release
+# 1.1's by default, release 1.0's with HANDOFF_STAGE=eco (flow/handoff.mk)
 handoff: handoff-views
 
 clean:

@@ -125,20 +125,29 @@ include $(PROJECT_ROOT)/eco/timing.mk
 PATCH_PARASITICS := $(BUILD)/signoff/patch-input/parasitics
 PATCH_FINAL      := $(PATCH_DIR)/final
 
-.PHONY: patch-parasitics patch-timing
+.PHONY: patch-parasitics patch-timing patch-timing-hash timing-hash
 
 patch-parasitics: patch-route
 	$(call run_stage,patch-parasitics,$(PATCH_ROUTE_HASH),\
 	    $(PATCH_SIGNOFF) -D layout=routed --only parasitics --out $(BUILD)/signoff/patch-input,\
 	    test -s $(PATCH_PARASITICS)/SS.spef && test -s $(PATCH_PARASITICS)/FF.spef)
 
+PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
+    TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
+    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS))
+
 patch-timing: patch-parasitics
-	$(MAKE) --no-print-directory timing TIMING_VARIANT=patch_timing \
-	    TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
-	    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS))
+	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS)
 	cp $(FLOW_WORK)/patch_timing.odb $(PATCH_FINAL).odb
 	cp $(FLOW_WORK)/patch_timing.gds $(PATCH_FINAL).gds
 	cp $(FLOW_WORK)/patch_timing.v $(PATCH_FINAL).v
+
+# The hash of the round's inputs as they are now, for the hand-off manifest
+patch-timing-hash:
+	@$(MAKE) -s --no-print-directory timing-hash $(PATCH_TIMING_VARS)
+
+timing-hash:
+	@echo $(TIMING_HASH)
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -184,6 +193,18 @@ patch-signoff: pytest-ready patch-timing
 	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory patch-targets patch-scan-shift patch-points || status=1; \
 	exit $$status
+
+# The patched layout with every logic cell that the patch and its timing round
+# added drawn in yellow
+.PHONY: patch-picture
+
+patch-picture:
+	mkdir -p $(PICTURES)
+	openroad -python -exit eco/added_cells.py --start $(PATCH_START)/eco.odb \
+	    --final $(PATCH_FINAL).odb --output $(PICTURES)/patch-added.txt
+	$(PYTHON) flow/picture.py $(PATCH_FINAL).odb --kit $(BUILD)/kit/asap7 --scratch $(PICTURES)/scratch \
+	    --threads $(PICTURE_THREADS) --marked $(PICTURES)/patch-added.txt \
+	    --png $(PICTURES)/patch-marked.png --small-png $(PICTURES)/patch-marked-small.png
 
 # ----------------------------------------------------------------------------
 # Function checks

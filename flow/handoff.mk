@@ -3,29 +3,53 @@
 # ============================================================================
 
 # The views are built from the saved databases alone, so no target here runs
-# a flow stage. HANDOFF_STAGE=final builds them from the finished block, with
-# the parasitics that sign-off extracted of it for the ECO round.
-HANDOFF_STAGE ?= eco
+# a flow stage. HANDOFF_STAGE picks the block:
+#   patch  release 1.1, the patched layout after its timing round (eco/eco.mk),
+#          with the parasitics of its sign-off run
+#   eco    release 1.0, the ECO stage's layout, with the parasitics of its
+#          sign-off run
+#   final  release 1.0's finished block before the ECO stage, with the
+#          parasitics that sign-off extracted of it for the ECO round
+HANDOFF_STAGE ?= patch
 
 HANDOFF_TOP              := atikokan_cat
 HANDOFF_DIRECTORY        := $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK             := $(HANDOFF_DIRECTORY)/work
 HANDOFF_SCRIPTS          := $(FLOW_DIRECTORY)/handoff
-HANDOFF_SIGNOFF          := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
 HANDOFF_PLACEMENT        := $(FLOW_DIRECTORY)/macro_placement.tsv
 
-HANDOFF_ODB              := $(FLOW_WORK)/$(HANDOFF_STAGE).odb
-HANDOFF_GDS              := $(FLOW_WORK)/$(HANDOFF_STAGE).gds
-HANDOFF_NETLIST          := $(FLOW_WORK)/$(HANDOFF_STAGE).v
+HANDOFF_ODB_final        := $(FLOW_WORK)/final.odb
+HANDOFF_ODB_eco          := $(FLOW_WORK)/eco.odb
+HANDOFF_ODB_patch        := $(PROJECT_ROOT)/build/patch/final.odb
+HANDOFF_ODB              := $(HANDOFF_ODB_$(HANDOFF_STAGE))
+HANDOFF_GDS              := $(basename $(HANDOFF_ODB)).gds
+HANDOFF_NETLIST          := $(basename $(HANDOFF_ODB)).v
+
+HANDOFF_SIGNOFF_final    := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
+HANDOFF_SIGNOFF_eco      := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
+HANDOFF_SIGNOFF_patch    := $(PROJECT_ROOT)/signoff/atikokan_cat_eco.toml
+HANDOFF_SIGNOFF          := $(HANDOFF_SIGNOFF_$(HANDOFF_STAGE))
 
 HANDOFF_PARASITICS_final := $(ECO_PARASITICS)
 HANDOFF_PARASITICS_eco   := $(PROJECT_ROOT)/build/signoff/atikokan_cat/parasitics
+HANDOFF_PARASITICS_patch := $(PROJECT_ROOT)/build/signoff/atikokan_cat_eco/parasitics
 HANDOFF_PARASITICS       ?= $(HANDOFF_PARASITICS_$(HANDOFF_STAGE))
 
+# The chains in shift order: as stitched after the clock tree, and with the
+# patch's flops stitched in for release 1.1
+HANDOFF_CHAINS_final     := $(CTS_CHAINS)
+HANDOFF_CHAINS_eco       := $(CTS_CHAINS)
+HANDOFF_CHAINS_patch     := $(PROJECT_ROOT)/build/patch/scan_chains.json
+HANDOFF_CHAINS           := $(HANDOFF_CHAINS_$(HANDOFF_STAGE))
+
+# The stamp of the stage that wrote the database, and the hash of its inputs
+# at this commit; the manifest says whether they agree
 HANDOFF_STAMP_final      := $(STAMPS)/finish
 HANDOFF_STAMP_eco        := $(STAMPS)/eco
+HANDOFF_STAMP_patch      := $(STAMPS)/timing
 HANDOFF_HASH_final        = $(FINISH_HASH)
 HANDOFF_HASH_eco          = $(ECO_HASH)
+HANDOFF_HASH_patch        = $(shell $(MAKE) -s --no-print-directory -C $(PROJECT_ROOT) patch-timing-hash)
 
 # ----------------------------------------------------------------------------
 # Modes and corners
@@ -65,7 +89,7 @@ HANDOFF_INPUTS = $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST) \
                  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/$(mode).sdc) \
                  $(FLOW_DIRECTORY)/pins.cfg $(PROJECT_ROOT)/kit/setup_kit.py $(HANDOFF_PLACEMENT) \
-                 $(CTS_CHAINS)
+                 $(HANDOFF_CHAINS)
 
 # $(1) builds $@ and is kept beside it, for the manifest
 define handoff_record
@@ -86,7 +110,7 @@ handoff-views: handoff-check
 	    --commands $(HANDOFF_WORK) --output $(HANDOFF_DIRECTORY)/MANIFEST.tsv $(HANDOFF_VIEWS)
 
 handoff-inputs:
-	@if [ -z "$(HANDOFF_PARASITICS)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use final or eco" >&2; exit 1; fi
+	@if [ -z "$(HANDOFF_ODB)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use patch, eco or final" >&2; exit 1; fi
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 	    if [ ! -s $$file ]; then echo "handoff: $$file is missing" >&2; missing=1; fi; \
@@ -185,6 +209,6 @@ $(HANDOFF_DIRECTORY)/pins.cfg: handoff-inputs
 $(HANDOFF_DIRECTORY)/setup_kit.py: handoff-inputs
 	$(call handoff_record,cp $(PROJECT_ROOT)/kit/setup_kit.py $@)
 
-# The chains as stitched after the clock tree, in shift order
+# The scan chains in shift order
 $(HANDOFF_DIRECTORY)/scan_chains.json: handoff-inputs
-	$(call handoff_record,cp $(CTS_CHAINS) $@)
+	$(call handoff_record,cp $(HANDOFF_CHAINS) $@)

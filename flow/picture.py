@@ -21,6 +21,7 @@ except ImportError as missing:
 
 SUPPLY_NETS      = {"VDD", "VSS"}
 NET_PROPERTY     = 1
+NAME_PROPERTY    = 2
 VIA_PREFIX       = "VIA_"
 MACRO_CLASSES    = ("BLOCK", "RING", "PAD", "COVER")
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
@@ -32,7 +33,8 @@ DRAWN = (("die",      (1000, 0), 0x000000, 0xffffff, 1, 2),
          ("macros",   (1001, 0), 0x5a5a5a, 0xd8d8d8, 0, 1),
          ("cells",    (1002, 0), 0x3f7fd9, 0x3f7fd9, 0, 0),
          ("physical", (1003, 0), 0x303844, 0x303844, 0, 0),
-         ("pins",     (1004, 0), 0xff3030, 0xff3030, 0, 2))
+         ("pins",     (1004, 0), 0xff3030, 0xff3030, 0, 2),
+         ("marked",   (1005, 0), 0xffd000, 0xffd000, 0, 3))
 
 # ten rows a tile, um
 DENSITY_BIN    = 2.7
@@ -190,6 +192,7 @@ def read_layout(path, kit, masters, technology_lefs):
         config.produce_regions = False
         config.produce_placement_blockages = False
         config.net_property_name = NET_PROPERTY
+        config.instance_property_name = NAME_PROPERTY
         options.lefdef_config = config
 
     layout = db.Layout()
@@ -213,7 +216,7 @@ def copy_shape(shape, target):
         target.insert(shape.polygon)
 
 
-def build_picture(layout, top, masters, kit_layers):
+def build_picture(layout, top, masters, kit_layers, marked_names=frozenset()):
     picture = db.Layout()
     picture.dbu = layout.dbu
     picture_top = picture.create_cell(top.name)
@@ -240,11 +243,15 @@ def build_picture(layout, top, masters, kit_layers):
                 skipped.add(instance.cell.name)
             continue
         outline = db.Box(0, 0, round(master.width / layout.dbu), round(master.height / layout.dbu))
+        marked = instance.property(NAME_PROPERTY) in marked_names
         for transform in instance.cell_inst.each_cplx_trans():
             box = (transform * outline).bbox()
             targets[master.kind].insert(box)
             boxes["spacers" if master.spacer else master.kind].append(box)
             counts[master.kind] += 1
+            if marked:
+                targets["marked"].insert(box)
+                counts["marked"] += 1
 
     # The kit map puts special and regular wiring on one layer, so supply
     # wiring is told apart by its net name alone.
@@ -405,13 +412,27 @@ def make_pictures(arguments):
     source = arguments.source
     if source.endswith(".odb"):
         source = write_def(source, arguments.scratch, arguments.threads)
+    marked_names = set()
+    if arguments.marked:
+        if not source.endswith(".def"):
+            raise PictureError("--marked needs an .odb or .def, whose instances have names")
+        with open(arguments.marked) as handle:
+            marked_names = {line.strip().replace("\\", "") for line in handle
+                            if line.strip() and not line.startswith("#")}
+        if not marked_names:
+            raise PictureError(f"{arguments.marked} names no instance")
+
     layout, top = read_layout(source, kit, masters, technology_lefs)
-    picture, picture_top, die, boxes, counts, skipped = build_picture(layout, top, masters, kit_layers)
+    picture, picture_top, die, boxes, counts, skipped = build_picture(layout, top, masters, kit_layers,
+                                                                      frozenset(marked_names))
+    if counts["marked"] != len(marked_names):
+        raise PictureError(f"{len(marked_names)} instances to mark, {counts['marked']} found")
     if counts["macros"] + counts["cells"] == 0:
         raise PictureError(f"no placed instances of known masters in {arguments.source}")
     print(f"picture.py: {arguments.source}: {counts['macros']} macros, {counts['cells']} cells, "
           f"{counts['physical']} physical cells, {counts['wiring']} wire shapes, "
-          f"{counts['pins']} pin shapes, {counts['supply']} supply shapes hidden")
+          f"{counts['pins']} pin shapes, {counts['supply']} supply shapes hidden, "
+          f"{counts['marked']} instances marked")
     if skipped:
         print(f"picture.py: warning: {len(skipped)} masters without LEF left out, "
               f"such as {sorted(skipped)[0]}")
@@ -422,7 +443,7 @@ def make_pictures(arguments):
     drawn = {entry[0]: entry for entry in DRAWN}
     view = make_view(picture, arguments.threads,
                      [drawn["physical"], drawn["cells"], drawn["macros"]],
-                     [drawn["die"], drawn["pins"]], lyp_path)
+                     [drawn["die"], drawn["pins"], drawn["marked"]], lyp_path)
     for png_path, width in ((arguments.png, arguments.width),
                             (arguments.small_png, arguments.small_width)):
         if png_path:
@@ -449,6 +470,7 @@ def main():
     parser.add_argument("--small-png")
     parser.add_argument("--small-width", type=int, default=600)
     parser.add_argument("--density-png")
+    parser.add_argument("--marked", help="file of instance names drawn in yellow over the layout")
     parser.add_argument("--threads", type=int, default=4, choices=range(1, 5))
     arguments = parser.parse_args()
     try:
