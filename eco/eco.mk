@@ -206,6 +206,27 @@ patch-picture:
 	    --threads $(PICTURE_THREADS) --marked $(PICTURES)/patch-added.txt \
 	    --png $(PICTURES)/patch-marked.png --small-png $(PICTURES)/patch-marked-small.png
 
+# Worst slack into, out of and through the cells that the patch and its round
+# added, in mode func, each corner in a report session of the timing round
+PATCH_PATHS := $(BUILD)/checks/patch-paths
+
+.PHONY: patch-new-paths
+
+patch-new-paths:
+	rm -rf $(PATCH_PATHS) && mkdir -p $(PATCH_PATHS)
+	openroad -python -exit eco/added_cells.py --start $(PATCH_START)/eco.odb \
+	    --final $(PATCH_FINAL).odb --output $(PATCH_PATHS)/added.txt
+	for corner in WC BC; do \
+	    $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_VARIANT=patch_paths \
+	        RUN_SCRIPT=$(PROJECT_ROOT)/eco/reports/new_paths.tcl RUN_LOG_NAME_STEM=new_paths_$$corner \
+	        CORNERS=$$corner TIMING_MODE=func TIMING_TITLE="Patched layout at $$corner" \
+	        TIMING_INPUT_ODB=$(abspath $(PATCH_FINAL).odb) \
+	        TIMING_PARASITICS="WC $(abspath $(BUILD))/signoff/atikokan_cat_eco/parasitics/SS.spef BC $(abspath $(BUILD))/signoff/atikokan_cat_eco/parasitics/FF.spef" \
+	        TIMING_REPORT=$(abspath $(PATCH_PATHS))/new_paths.rpt NEW_PATHS_CELLS=$(abspath $(PATCH_PATHS))/added.txt \
+	        run || exit 1; \
+	done
+	cat $(PATCH_PATHS)/new_paths.rpt
+
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
