@@ -7,7 +7,7 @@ PATCH_SOURCES := $(PATCH_DIR)/src
 PATCH_SIGNOFF := signoff run signoff/atikokan_cat_eco.toml -j $(THREADS)
 PATCH_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: patch-sources patch-function patch-bench
+.PHONY: patch-sources patch-function patch-bench patch-mutant-seeds
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -32,6 +32,16 @@ patch-sources:
 
 patch-function: patch-sources
 	$(PATCH_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/patch-function
+
+# Other draws of mutants, for the new logic of the error log
+PATCH_MUTANT_SEEDS ?= 2 3
+
+patch-mutant-seeds: patch-sources
+	status=0; \
+	for seed in $(PATCH_MUTANT_SEEDS); do \
+	    $(PATCH_SIGNOFF) --only lock,design,mutants --seed $$seed --out $(BUILD)/signoff/patch-mutants-$$seed || status=1; \
+	done; \
+	exit $$status
 
 # The part of the function checks that CI runs; mutants run in patch-function
 patch-bench: patch-sources
