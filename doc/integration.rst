@@ -103,6 +103,28 @@ macro faces west towards the select (the specification, sections 10.2 and 10.3).
 The SRAM signal pins are on M4, and their M4 supply stripes are strapped on M5 by
 the block's grid.
 
+1.4 Release 1.1
+---------------
+
+Release 1.1 adds one register, the error log ``ERR_LOG`` at AXI4-Lite address
+0x028 (read-only, bit 0 write-1-to-clear). It names the first stored word in
+error since the last clear by kind, source, bank, row and way, with an overflow
+flag (the interface specification, sections 5.2 and 9). No port is added or
+changed, and every other register, the result and its 10-cycle latency behave as
+in release 1.0.
+
+The change is an ECO on release 1.0's layout. Its sign-off keeps the pins, the
+pin order, the outline, the placement and the clock tree of release 1.0 (the
+frozen check, run record "Release 1.1, the error-log ECO"), so sections 1.1 to
+1.3 hold for both releases, and ``make handoff`` stops when the macro placement of
+the database differs from ``flow/macro_placement.tsv``. The patch removed 195
+gates of the read data multiplexer and added 524 cells, 98 of them flops on the
+clock trees, and the timing round added 177 buffers and resized 3 cells. The
+figures that the patch changes are given per release where they are listed below.
+The other figures in these notes were measured on release 1.0's layout. Release
+1.1's layout is not signed off yet (run record "Release 1.1"), so the chip should
+be built around release 1.0 until it is.
+
 2 Clocks
 ========
 
@@ -302,25 +324,27 @@ chip connects the ports as follows:
 * ``scan_in[7:0]`` on the west edge, above the macro row,
 * ``scan_out[7:0]`` on the east edge, beside the output registers.
 
-The chains of run closure are listed below. The SDFH flops have only a QN
-output, so each flop passes its bit on inverted, and a chain of odd length
-delivers its input inverted at ``scan_out``.
+The chains of release 1.0 (run closure) and release 1.1 are listed below. The
+98 flops of the release 1.1 patch are stitched into the chain of their clock
+after the nearest chain flop. The SDFH flops have only a QN output, so each flop
+passes its bit on inverted, and a chain of odd length delivers its input
+inverted at ``scan_out``.
 
-=====  ===========  =====  ================
-Chain  Clock        Flops  At ``scan_out``
-=====  ===========  =====  ================
-0      ``clk``      939    inverted
-1      ``clk``      939    inverted
-2      ``clk``      939    inverted
-3      ``clk``      939    inverted
-4      ``clk``      939    inverted
-5      ``clk``      939    inverted
-6      ``clk``      936    as shifted in
-7      ``axi_clk``  341    inverted
-=====  ===========  =====  ================
+=====  ===========  ===========  ================  ===========  ================
+Chain  Clock        Flops, 1.0   At ``scan_out``   Flops, 1.1   At ``scan_out``
+=====  ===========  ===========  ================  ===========  ================
+0      ``clk``      939          inverted          971          inverted
+1      ``clk``      939          inverted          962          as shifted in
+2      ``clk``      939          inverted          948          as shifted in
+3      ``clk``      939          inverted          939          inverted
+4      ``clk``      939          inverted          942          as shifted in
+5      ``clk``      939          inverted          949          inverted
+6      ``clk``      936          as shifted in     956          as shifted in
+7      ``axi_clk``  341          inverted          342          as shifted in
+=====  ===========  ===========  ================  ===========  ================
 
-A full load takes 939 shift cycles, within the specification's limit of 1,000
-flops a chain. The chains are stitched again after the clock tree, and the chain
+A full load takes 939 shift cycles in release 1.0 and 971 in release 1.1,
+within the specification's limit of 1,000 flops a chain. The chains are stitched again after the clock tree, and the chain
 list of that stitch names the flops of each chain in shift order. It is handed
 over as ``scan_chains.json`` with the views of section 7. The scan shift
 simulation passed through all eight chains of the netlist of run closure, in the
@@ -406,13 +430,16 @@ the 2.5 mW and 1.5 mW of the specification, section 11, as
 
 ``make handoff`` (``flow/handoff.mk``) builds the views into build/handoff/ from
 the saved databases of ``make signoff`` and runs no flow stage. By default it takes
-the ECO layout (``HANDOFF_STAGE=eco``) with the parasitics of the whole sign-off
-run, and ``HANDOFF_STAGE=final`` takes the finished block before the ECO round
-with the parasitics that sign-off extracted for that round. It stops when an input
+release 1.1's patched layout (``HANDOFF_STAGE=patch``) with the parasitics of its
+sign-off run. ``HANDOFF_STAGE=eco`` takes release 1.0's ECO layout with the
+parasitics of its whole sign-off run, and ``HANDOFF_STAGE=final`` the finished
+block before that ECO round with the parasitics that sign-off extracted for the
+round. It stops when an input
 is missing, when its modes differ from those of the sign-off configuration, and
 when the macro placement of the database differs from ``flow/macro_placement.tsv``.
-The views of the default stage are listed below with their sizes in bytes in run
-closure.
+The views of release 1.0 are listed below with their sizes in bytes in run
+closure. Release 1.1 has the same views, with its sizes in the run record
+"Release 1.1".
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,7 @@ eco-pin-access          GDS, ECO    +3.9      0         +5.6       0         0  
 closure-tree            clock tree  +0.6      0         +9.9       n/a       n/a       5,663.1         34,091
 closure                 GDS, ECO    +6.0      0         +2.0       0         0         5,677.0         34,256
 release-1.1-first       GDS, patch  +7.0      0         +8.6       0         not run   5,745.6         34,757
+release-1.1             GDS, patch  +5.7      0         +8.7       0         not done  5,749.3         34,762
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -43,9 +44,13 @@ hold buffer trials at the tree stage are in hold-at-cause.rst, and the
 comparison of the flow's parasitics with sign-off's in flow-correlation.rst.
 Cells are standard cells without taps, fill and decap.
 
-The row release-1.1-first is the first run of the release 1.1 ECO, release
-1.0's layout patched with the first RTL of the error log, whose bench failed
-(run record release-1.1.rst). Its slacks come from the timing reports of a
-sign-off run stopped before DRC, and its cells and area are standard cells
-without taps, fill and decap, counted from the database in the same way as
-release 1.0's 34,254 cells and 5,676.9 um2.
+The rows release-1.1-first and release-1.1 are the ECO of release 1.1, release
+1.0's layout with the error log patched in (run record eco-1.1.rst).
+release-1.1-first patched the first RTL of the log, whose bench failed. Its
+slacks come from the timing reports of a sign-off run stopped before DRC.
+release-1.1 is the release run, the whole sign-off of the patch of the fixed RTL
+after its timing round, whose DRC had not finished at the time of the record.
+Cells and area are standard cells without taps, fill and decap. The
+release-1.1 row counts them as the closure row does (34,256 cells and
+5,677.0 um2 in release 1.0), the release-1.1-first row in a way that gave 34,254
+cells and 5,676.9 um2 for release 1.0.

@@ -1,211 +1,106 @@
-Release 1.1, the error-log ECO: first run
-=========================================
+Release 1.1
+===========
 
-Release 1.1 adds the error log ``ERR_LOG`` (the interface specification,
-section 5.2) to release 1.0's signed-off layout as a functional ECO. Every
-placed cell of release 1.0 stays where it is, except the gates that the patch
-replaces. The RTL change is eco/rtl.patch and the bench and model change
-eco/bench.patch, both applied by ``make patch-sources`` to a copy in
-build/patch/src, so release 1.0 still builds from the same checkout. The runs
-below were made on 8 threads from one checkout, with the start taken from a
-fresh clone of commit cf14f1f (``START_FLOW`` below).
+Release 1.1 is release 1.0's layout with the error log ``ERR_LOG`` patched in
+(run record "Release 1.1, the error-log ECO"). Its release run was
 
-This first run of the ECO flow was made on the first RTL of the log, which the
-testbench then failed: its row registers were one stage short, so the log named
-the row of the next slot (design review, row B-2). The layout below is therefore
-not release 1.1. The flow, the start and the timing figures carry over, and the
-fixed RTL has been patched but not yet routed (section "Fixed RTL").
+::
 
-Start
------
+    make patch-signoff RECORD=--record THREADS=8
 
-The start is release 1.0's layout, built again by ``make signoff THREADS=8`` in
-a fresh clone of cf14f1f with an empty build folder (134 min 50 s). Its
-sign-off run ended with every check passed except ``record``, because the
-figures of runs/signoff.csv at cf14f1f are those of an earlier layout; the
-release 1.0 record was renewed at a later commit. Against the record of release
-1.0 (runs/signoff.csv of this commit), every figure matches at the rounding of
-the record::
-
-    figure                     record 1.0     rebuilt start
-    cell_area_um2              5677.01        5677.0146
-    core_area_um2              32554.6        32554.5885
-    die_area_um2               34146.2        34146.19962
-    wire_length_um             352189         352189.191
-    setup_slack_ns             0.00603        0.00603
-    hold_slack_ns              0.001961       0.001961
-    power_mw                   40.045         40.044971912851416
-    synth_cells                31251          31251
-    timed_endpoints            30426          30426
-    bench_lookup_rate_mlps     900            900.0
-
-The rebuilt eco.odb is byte for byte the database of the release 1.0 build
-(sha256 7145483cb88ab306...). The GDS checksum does not match (63ebce6a... in
-place of fe205663...), but its size is the listed 60,280,922 bytes, and
-eco/gds_compare.py finds the two streams equal record by record except for the
-dates in their 145 BGNLIB and BGNSTR records.
-
-Patch
------
-
-``make patch-synth`` synthesizes the changed RTL with release 1.0's script and
-settings (32,404 cells against 31,260). eco/patch_cells.py then compares the
-two netlists. Synthesis mapped unchanged logic differently across the whole
-block, so 4,987 register and macro inputs have a cone of another structure.
-Eight rounds of random simulation on shared boundary values (65,536 patterns
-each) found 18 of them with other values, the read data, read response and
-write response registers of the AXI side, and 16 of those read a new register.
-The other 4,969 keep release 1.0's gates. The patch report gives::
-
-    added boundary cells 82
-    restructured cones   4987, 18 differ in simulation (8 x 65536 patterns), 16 read a new register, 4969 kept
-    changed inputs       18 on 18 existing cells
-    gates reused         33 by structure, 35 by simulated value
-    cells created        507 (82 flops, 425 gates)
-    start cells removed  191
-    nets to route        1125
-
-The 82 new flops are SDFH scan flops on the clock leaf of the nearest start flop
-of their clock, each stitched into its clock's chain after the nearest chain
-flop (0.3 to 4.8 um away). The chain lengths are listed below.
-
-=========  =====  =====  =====  =====  =====  =====  =====  =====
-Chain      0      1      2      3      4      5      6      7
-=========  =====  =====  =====  =====  =====  =====  =====  =====
-Release    939    939    939    939    939    939    936    341
-1.0
-Release    970    948    947    939    942    949    956    342
-1.1
-=========  =====  =====  =====  =====  =====  =====  =====  =====
-
-The new cells were placed in free sites by detailed placement with every start
-cell locked. eco/route.tcl cleared the wires of the changed nets and of 47 nets
-split on their own pins, gave guides to the 981 nets without wires, and routed
-them to 0 violations and 0 antenna nets in 41 minutes. The incremental mode of
-the global router was not used: it needs the guides of the session that routed
-the block, which a database read from disk does not hold.
-
-Timing round
-------------
-
-The round (eco/timing.tcl) reads sign-off's SPEFs of the routed patch and times
-each corner in an OpenROAD session of its own, the SPEF read ahead of the SDC as
-sign-off does. On release 1.0's signed-off block, sessions of one corner read
-exactly sign-off's figures, while one session with both corners, as release
-1.0's round ran it, read hold on the lookup descriptor inputs 9.7 ps better at
-FF. The worst FF hold path lkup_desc[76] to u_hash.descriptor[76] reads::
-
-    sign-off                                    +2.0 ps
-    own session per corner, SPEF first          +2.0 ps
-    own session per corner, SDC first           +4.2 ps
-    both corners in one session, SDC first      +11.7 ps (release 1.0's round)
-    both corners in one session, SPEF first     +0.8 ps
-
-The data path and the capture clock are equal in every case. The difference is
-the reference register that the SDC's input delay takes its mean arrival from,
-which depends on the corners loaded and on whether the SPEF is there. The
-sessions of the round on the patch are listed below (ps, margins 5 ps setup and
-10 ps hold).
-
-==  ===================================  ==========  ==========  ===========
-#   Session                              Corner      Setup WNS   Hold WNS
-==  ===================================  ==========  ==========  ===========
-1   input                                SS          -3.0        -7.2
-2   input                                FF          +215.6      -17.6
-3   slew and setup repair                SS          +7.3        -7.2
-4   hold repair                          FF          +215.6      +10.0
-5   setup check                          SS          +7.3        +10.5
-6   hold check                           FF          +215.6      +8.4
-7   result, fresh extraction             SS          +7.0        +10.3
-8   result, fresh extraction             FF          +217.0      +8.6
-==  ===================================  ==========  ==========  ===========
-
-The hold misses at the input were the new scan hops and the new loads of the
-row registers. The one setup miss was u_pipe.index_e5[1] to a window entry's
-clock gate enable. The round added 187 cells, resized 2 and moved none, and
-rerouted 332 nets in 37 minutes. The patched layout holds 34,757 standard cells
-of 5,745.6 um2 without taps, fill and decap, against 34,254 and 5,676.9 um2 for
-release 1.0 counted in the same way.
+at commit 144d495, in a new checkout with an empty build folder, which is what
+``make signoff`` runs from commit fba4a06 on. It rebuilt release 1.0's layout
+(from 02:17), patched, routed and timed the change, and started the sign-off
+run of signoff/atikokan_cat_eco.toml at 06:17, 4 h 00 min after the start. The
+sign-off run judged the bench of commit ae01270, whose steps were copied into
+build/patch/src before it started.
 
 Sign-off
 --------
 
-``make patch-signoff RECORD=--record`` ran the sign-off of
-signoff/atikokan_cat_eco.toml on the timing round's result. It was stopped after
-56 minutes, once the bench had failed, with these checks done::
+The sign-off run had given these verdicts when this record was written, 70
+minutes into the run::
 
-    PASS  placement, grid, size, structure, design, parasitics, electrical,
-          slack, corners, lvs, crossings, exceptions, constrained, clocks, sdc,
-          rtl, macros
+    PASS  lock, placement, grid, size, structure, parasitics, electrical,
+          corners, crossings, design, lvs, exceptions, clocks, constrained, sdc
+    PASS  slack        36 of 36 items passed
     PASS  frozen       6 of 6 items passed
-          note: placement: frozen.except allows 191 changes
-          note: clock_tree: frozen.except allows 82 changes
-    FAIL  bench        10 of 16 items passed
-    ERROR coverage     1 of 2 items passed (test=core_reset fails)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
 
-Equivalence, routing, power, drop, DRC, gate simulation and mutants had not
-ended and gave no verdict. The worst slack of each mode and corner, from the
-timing reports of that run, is listed below (ps).
+The checks equiv, rtl, gatesim, bench, coverage, mutants, drc, routing, power,
+ir, macros, levels, goals, faults and record had given no verdict. A run of
+``signoff run signoff/atikokan_cat_eco.toml --release -j 4`` was started on the
+same layout at the same time, and had passed the same checks so far. Neither
+run is a sign-off, so release 1.1 is not signed off, and runs/signoff.csv has
+no record of it.
 
-======  ======  ==========  ========
-Mode    Corner  Setup       Hold
-======  ======  ==========  ========
-func    SS      +7.0        +10.3
-func    TT      +155.5      +12.5
-func    FF      +217.0      +8.6
-shift   SS      +5,753.3    +10.3
-shift   TT      +5,820.7    +12.5
-shift   FF      +5,858.6    +8.6
-======  ======  ==========  ========
+Own checks
+----------
 
-Hold at FF is +8.6 ps against release 1.0's +2.0 ps, because the round's FF
-session repaired the lookup descriptor inputs with the delays that sign-off
-reads.
+The target and scan shift checks of ``make signoff`` were run by hand on the
+same layout while the sign-off run went on, with the commands of
+``make patch-targets`` and ``make patch-scan-shift``. The macro power check,
+which reads the power report of the sign-off run, and ``make patch-points``,
+which reads its equivalence points, had not run.
 
-An earlier sign-off run of the patch before routing (``--only equiv``, 36
-minutes) left 710 registers and 24 SRAM write-data inputs undecided at ABC's
-conflict limit and disproved none. All lie in CRC and SEC-DED parity trees,
-which the resynthesis restructured while the layout keeps release 1.0's gates.
-eco/check_points.py stands in for them. It found every undecided cone equal to
-its cone in release 1.0's signed-off netlist (734 of 734), and eco/rtl_equiv.py
-proved the 2,022 bits of the points' RTL wires equal between the two RTL
-versions with yosys (equiv_simple, 2 min 42 s). The check failed, as it should,
-on a netlist with one gate of such a cone changed and on a log without one
-proof. The pending row of the configuration records this.
+::
 
-Fixed RTL
----------
+    SLVT share of standard cells      0.85% (297 of 34762)            <= 28%            pass
+    utilization at floorplan          53.02%                          53% +/- 0.5       pass
+    outline width to height           1.600 (233.77 x 146.07 um)      1.6 +/- 0.01      pass
+    clk skew at SS                    64.7 ps (6676 clock pins)       <= 100 ps         pass
+    clk skew at FF                    53.9 ps (6676 clock pins)       <= 100 ps         pass
+    axi_clk to clk at crossings, SS   -8.1 ps                         within +/- 47 ps  pass
+    axi_clk to clk at crossings, FF   -1.6 ps                         within +/- 17 ps  pass
+    TARGETS PASS (44 s)
 
-With the fourth row register, the patch of the fixed RTL gives::
+    chain  clock    length  scan_out errors  flops out of order  result
+        0  clk         971                0                   0  pass
+        7  axi_clk     342                0                   0  pass
+    SCAN SHIFT PASS (73 s), all eight chains
 
-    new netlist          build/patch/flow/synth.v (31482 cells)
-    added boundary cells 98
-    restructured cones   4831, 18 differ in simulation (8 x 65536 patterns), 16 read a new register, 4813 kept
-    gates reused         34 by structure, 31 by simulated value
-    cells created        524 (98 flops, 426 gates)
-    start cells removed  195
-    chain lengths        0: 971, 1: 962, 2: 948, 3: 939, 4: 942, 5: 949, 6: 956, 7: 342
-    nets to route        1157
+Hand-off
+--------
 
-The frozen table of the configuration is generated from this patch. Its
-routing, timing round and sign-off have not been run.
+``make handoff THREADS=4`` at commit ae01270 built the fifteen views from the
+patched layout (``HANDOFF_STAGE=patch``, the default from commit fba4a06 on)
+and the sign-off run's parasitics in 4 minutes, while the sign-off run went on.
+The manifest records the commit, a clean tree and a timing-round stamp equal to
+the hash of the commit's inputs. The macro placement written from the database
+equals flow/macro_placement.tsv, and the view check passed 13 of 13 checks
+(ports, LEF pins and edges, Liberty pins and supplies, pin order, supply
+netlist with 34,771 instances, and the 3,424 objects of each SDC). The views
+are listed below with their sizes in bytes.
 
-Open and estimated
-------------------
+==================  ====================================  ==========
+View                File in build/handoff/                Bytes
+==================  ====================================  ==========
+GDS                 ``atikokan_cat.gds``                  61,478,002
+LEF                 ``atikokan_cat.lef``                  771,082
+Liberty, SS         ``atikokan_cat_SS.lib``               364,439
+Liberty, FF         ``atikokan_cat_FF.lib``               363,359
+Netlist             ``atikokan_cat.v``                    4,562,690
+Supply netlist      ``atikokan_cat.pg.v``                 5,605,862
+SPEF, SS, TT, FF    ``atikokan_cat_SS.spef`` and others   69,645,830
+SDC, func           ``atikokan_cat_func.sdc``             226,292
+SDC, shift          ``atikokan_cat_shift.sdc``            222,371
+Pin order           ``pins.cfg``                          2,871
+Kit set-up script   ``setup_kit.py``                      6,322
+Macro placement     ``macro_placement.tsv``               1,084
+Scan chains         ``scan_chains.json``                  370,230
+Manifest            ``MANIFEST.tsv``                      11,624
+==================  ====================================  ==========
 
-* The patch of the fixed RTL is not routed, timed or signed off, so release
-  1.1 has no signed-off layout and no hand-off views yet.
-* equiv leaves the parity-tree points undecided (pending row, eco/check_points.py
-  stands in). The stand-in rests on release 1.0's equivalence proof of its own
-  layout.
-* The removed gates are named one by one in the frozen table (195 for the
-  fixed RTL), because the resynthesized read multiplexer shares few gates with
-  release 1.0's.
-* Release 1.0's open items stand, except the two-corner session of the timing
-  round, which the per-corner round replaces.
+The timing model sessions read setup +10.3 ps and hold +13.0 ps at SS, and
+setup +224.8 ps and hold +6.8 ps at FF, from the SDC without
+``set_driving_cell``. Since the sign-off run had not ended, these views are of
+a layout that is not signed off.
 
-.. image:: pictures/patch-small.png
+Open
+----
 
-The picture shows the patched layout. Of the 507 cells of the patch, 337 lie in
-the north band above y = 110 um and the rest lower in the channels, all between
-x = 83 and 180 um. They are too few to stand out at this scale.
+The open items are those of the run record "Release 1.1, the error-log ECO".
+The first of them is that both sign-off runs must end, and the record and
+release runs must give SIGNOFF PASS, before release 1.1 can replace release 1.0
+at chip integration.
