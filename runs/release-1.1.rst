@@ -28,8 +28,12 @@ minutes into the run::
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
 
-The checks equiv, rtl, gatesim, bench, coverage, mutants, drc, routing, power,
-ir, macros, levels, goals, faults and record had given no verdict. A run of
+At 88 minutes equiv ended OPEN (4 of 6 items, 1,149 registers and 48 SRAM
+write-data inputs undecided, none disproved, open through the pending row
+'tool:'), and at 93 minutes bench passed 16 of 16 items on the bench of commit
+ae01270. The checks rtl, gatesim, coverage, mutants, drc, routing, power, ir,
+macros, levels, goals, faults and record had given no verdict 95 minutes into
+the run. A run of
 ``signoff run signoff/atikokan_cat_eco.toml --release -j 4`` was started on the
 same layout at the same time, and had passed the same checks so far. Neither
 run is a sign-off, so release 1.1 is not signed off, and runs/signoff.csv has
@@ -40,9 +44,10 @@ Own checks
 
 The target and scan shift checks of ``make signoff`` were run by hand on the
 same layout while the sign-off run went on, with the commands of
-``make patch-targets`` and ``make patch-scan-shift``. The macro power check,
-which reads the power report of the sign-off run, and ``make patch-points``,
-which reads its equivalence points, had not run.
+``make patch-targets`` and ``make patch-scan-shift``. ``make patch-points`` passed on the
+equivalence points of the sign-off run (1,197 of 1,197 cones equal to release
+1.0's, their RTL proved unchanged). The macro power check, which reads the power
+report of the sign-off run, had not run.
 
 ::
 
