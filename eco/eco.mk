@@ -142,9 +142,15 @@ patch-parasitics: patch-route
 	    $(PATCH_SIGNOFF) -D layout=routed --only parasitics --out $(BUILD)/signoff/patch-input,\
 	    test -s $(PATCH_PARASITICS)/SS.spef && test -s $(PATCH_PARASITICS)/FF.spef)
 
+# Release 1.0 closed at +6.0 ps of setup at SS, and the patch must keep that.
+# A round with a setup margin of 5 ps stops at +5.8 ps in its own session
+# (+5.7 at sign-off), since the patch's router lengthened a net on the
+# index_e5 path; a margin of 8 ps repairs that path too.
+PATCH_SETUP_MARGIN ?= 8
+
 PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
     TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
-    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS))
+    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN)
 
 patch-timing: patch-parasitics
 	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS)
@@ -163,7 +169,7 @@ timing-hash:
 # Sign-off of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: patch-signoff patch-targets patch-scan-shift patch-points patch-frozen-table
+.PHONY: patch-signoff patch-targets patch-scan-shift patch-points patch-frozen-table patch-undecided-cones
 
 # The frozen table is generated from the patch report and the cells that the
 # timing round moved (eco/moved.txt), and committed.
@@ -197,6 +203,13 @@ patch-points:
 	$(PYTHON) eco/check_points.py --points $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt \
 	    --start $(PATCH_START)/eco.v --final $(PATCH_FINAL).v \
 	    --rtl-log $(PATCH_RTL_EQUIV)/equiv.log --kit $(KIT_DIR)
+
+# Gates in the cones of the points that equiv leaves undecided, in release
+# 1.0's netlist and in the resynthesized one (what a patch that took the new
+# structure of those cones would remove and copy)
+patch-undecided-cones:
+	$(PYTHON) eco/reports/undecided_cones.py --points $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt \
+	    --old $(PATCH_START)/synth.v --new $(PATCH_NETLIST) --kit $(KIT_DIR)
 
 patch-signoff: pytest-ready patch-timing
 	status=0; \
