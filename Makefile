@@ -13,7 +13,7 @@ SIGNOFF     := signoff run signoff/atikokan_cat.toml -j $(THREADS)
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: all ci test bench model pytest pytest-ready checks early signoff signoff-1.0 handoff clean
+.PHONY: all ci ci-parts test bench model pytest pytest-ready checks early signoff signoff-1.0 handoff clean
 
 all: place
 
@@ -52,7 +52,16 @@ checks: place
 	openroad -python -exit tests/check_floorplan.py
 	cmp $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml
 
-ci: function place early checks pytest patch-bench patch-pytest
+# The test command. Its parts run side by side: the two bench runs of sign-off
+# (release 1.0's with mutants, release 1.1's) and the synthesis, floorplan and
+# placement with the checks that need them. Each part's output is printed
+# whole when it ends.
+CI_JOBS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
+
+ci-parts: function place early checks pytest patch-bench patch-pytest
 
 test: ci
 
