@@ -119,11 +119,13 @@ frozen check, run record "Release 1.1, the error-log ECO"), so sections 1.1 to
 1.3 hold for both releases, and ``make handoff`` stops when the macro placement of
 the database differs from ``flow/macro_placement.tsv``. The patch removed 195
 gates of the read data multiplexer and added 524 cells, 98 of them flops on the
-clock trees, and the timing round added 177 buffers and resized 3 cells. The
-figures that the patch changes are given per release where they are listed below.
-The other figures in these notes were measured on release 1.0's layout. Release
-1.1's layout is not signed off yet (run record "Release 1.1"), so the chip should
-be built around release 1.0 until it is.
+clock trees, and the timing round (setup margin 8 ps) added 179 cells, resized
+4 and moved one flop of the lookup pipeline by one site. The figures that the
+patch changes are given per release where they are listed below. The other
+figures in these notes were measured on release 1.0's layout. Release 1.1's
+sign-off ended SIGNOFF OPEN, with equiv open on its pending row (run record
+"Release 1.1"), so its layout is not signed off, and the chip should be built
+around release 1.0 until it is.
 
 2 Clocks
 ========

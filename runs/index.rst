@@ -24,6 +24,7 @@ closure-tree            clock tree  +0.6      0         +9.9       n/a       n/a
 closure                 GDS, ECO    +6.0      0         +2.0       0         0         5,677.0         34,256
 release-1.1-first       GDS, patch  +7.0      0         +8.6       0         not run   5,745.6         34,757
 release-1.1             GDS, patch  +5.7      0         +8.7       0         not done  5,749.3         34,762
+release-1.1-round8      GDS, patch  +9.3      0         +8.7       0         pass      5,749.5         34,764
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -50,7 +51,10 @@ release-1.1-first patched the first RTL of the log, whose bench failed. Its
 slacks come from the timing reports of a sign-off run stopped before DRC.
 release-1.1 is the release run, the whole sign-off of the patch of the fixed RTL
 after its timing round, whose DRC had not finished at the time of the record.
+release-1.1-round8 is the same patch after a timing round with a setup margin
+of 8 ps, and its whole sign-off run (SIGNOFF OPEN, equiv on its pending row,
+every other check passed); it is release 1.1's layout.
 Cells and area are standard cells without taps, fill and decap. The
-release-1.1 row counts them as the closure row does (34,256 cells and
+release-1.1 rows count them as the closure row does (34,256 cells and
 5,677.0 um2 in release 1.0), the release-1.1-first row in a way that gave 34,254
 cells and 5,676.9 um2 for release 1.0.

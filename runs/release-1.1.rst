@@ -11,83 +11,89 @@ Release 1.1 is release 1.0's layout with the error log ``ERR_LOG`` patched in
 at commit 144d495, in a new checkout with an empty build folder, which is what
 ``make signoff`` runs from commit fba4a06 on. It rebuilt release 1.0's layout
 (from 02:17), patched, routed and timed the change, and started the sign-off
-run of signoff/atikokan_cat_eco.toml at 06:17, 4 h 00 min after the start. The
-sign-off run judged the bench of commit ae01270, whose steps were copied into
-build/patch/src before it started.
+run of signoff/atikokan_cat_eco.toml at 06:17, 4 h 00 min after the start. That
+sign-off run had not ended when its figures were first recorded. The timing
+round was then run again with a setup margin of 8 ps (commit b60f25c), since
+the first round left setup at SS 0.3 ps below release 1.0's, and
+
+::
+
+    make signoff RECORD=--record THREADS=8
+
+on the same build, at commit b60f25c, found every stage before the round up to
+date, took the new round's layout, and ran the whole sign-off from 12:40 to
+14:20 (1 h 40 min) and the project's own checks after it. A build from an empty
+folder therefore takes about 4 h for the stages and 1 h 40 min for the
+sign-off on this machine at 8 threads; the two parts ran on the same build in
+two sessions, not in one command.
 
 Sign-off
 --------
 
-The sign-off run had given these verdicts when this record was written, 70
-minutes into the run::
+The sign-off run ended::
 
-    PASS  lock, placement, grid, size, structure, parasitics, electrical,
-          corners, crossings, design, lvs, exceptions, clocks, constrained, sdc
-    PASS  slack        36 of 36 items passed
-    PASS  frozen       6 of 6 items passed
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   antenna      the kit has no antenna rules
+    SIGNOFF OPEN atikokan_cat_eco (not signed off): 28 passed; open: equiv;
+    not applicable: antenna, rebuilt, levels, faults, record
 
-At 88 minutes equiv ended OPEN (4 of 6 items, 1,149 registers and 48 SRAM
-write-data inputs undecided, none disproved, open through the pending row
-'tool:'), and at 93 minutes bench passed 16 of 16 items on the bench of commit
-ae01270. The checks rtl, gatesim, coverage, mutants, drc, routing, power, ir,
-macros, levels, goals, faults and record had given no verdict 95 minutes into
-the run. A run of
-``signoff run signoff/atikokan_cat_eco.toml --release -j 4`` was started on the
-same layout at the same time, and had passed the same checks so far. Neither
-run is a sign-off, so release 1.1 is not signed off, and runs/signoff.csv has
-no record of it.
+equiv left 1,149 registers and 48 SRAM write-data inputs undecided and
+disproved none; it is open through the pending row 'tool:' of the
+configuration (run record "Release 1.1, the error-log ECO", section
+"Sign-off"). Every other check passed, among them bench (16 of 16), gatesim (24
+of 24), coverage, mutants, rtl, frozen (6 of 6), slack (36 of 36), drc, lvs,
+routing, power and ir. The run wrote its figures to runs/signoff.csv under
+atikokan_cat_eco. With equiv open, release 1.1 is not signed off, and
+``signoff run signoff/atikokan_cat_eco.toml --release``, in which an open item
+fails, was not run.
 
 Own checks
 ----------
 
-The target and scan shift checks of ``make signoff`` were run by hand on the
-same layout while the sign-off run went on, with the commands of
-``make patch-targets`` and ``make patch-scan-shift``. ``make patch-points`` passed on the
-equivalence points of the sign-off run (1,197 of 1,197 cones equal to release
-1.0's, their RTL proved unchanged). The macro power check, which reads the power
-report of the sign-off run, had not run.
+``make signoff`` ran the target, macro power, scan shift and equivalence-point
+checks after the sign-off run, and all passed::
 
-::
-
-    SLVT share of standard cells      0.85% (297 of 34762)            <= 28%            pass
+    SLVT share of standard cells      0.85% (296 of 34764)            <= 28%            pass
     utilization at floorplan          53.02%                          53% +/- 0.5       pass
     outline width to height           1.600 (233.77 x 146.07 um)      1.6 +/- 0.01      pass
     clk skew at SS                    64.7 ps (6676 clock pins)       <= 100 ps         pass
     clk skew at FF                    53.9 ps (6676 clock pins)       <= 100 ps         pass
     axi_clk to clk at crossings, SS   -8.1 ps                         within +/- 47 ps  pass
     axi_clk to clk at crossings, FF   -1.6 ps                         within +/- 17 ps  pass
-    TARGETS PASS (44 s)
+    TARGETS PASS (30 s)
+    MACRO POWER PASS (9 macros, 2.82 to 2.87 mW)
 
     chain  clock    length  scan_out errors  flops out of order  result
         0  clk         971                0                   0  pass
         7  axi_clk     342                0                   0  pass
-    SCAN SHIFT PASS (73 s), all eight chains
+    SCAN SHIFT PASS (47 s), all eight chains
+
+    points: 1197 undecided by equiv
+    layout cones equal to release 1.0's: 1197
+    RTL equivalence: 2206 equiv cells selected, 0 unproven, 1197 points proven
+    check_points: PASS
 
 Hand-off
 --------
 
-``make handoff THREADS=4`` at commit ae01270 built the fifteen views from the
-patched layout (``HANDOFF_STAGE=patch``, the default from commit fba4a06 on)
-and the sign-off run's parasitics in 4 minutes, while the sign-off run went on.
+``make handoff THREADS=4`` at commit 08d1cc5 built the fifteen views from the
+patched layout of the 8 ps round (``HANDOFF_STAGE=patch``) and the parasitics
+of the sign-off run above, in about 4 minutes.
 The manifest records the commit, a clean tree and a timing-round stamp equal to
 the hash of the commit's inputs. The macro placement written from the database
 equals flow/macro_placement.tsv, and the view check passed 13 of 13 checks
 (ports, LEF pins and edges, Liberty pins and supplies, pin order, supply
-netlist with 34,771 instances, and the 3,424 objects of each SDC). The views
+netlist with 34,773 instances, and the 3,424 objects of each SDC). The views
 are listed below with their sizes in bytes.
 
 ==================  ====================================  ==========
 View                File in build/handoff/                Bytes
 ==================  ====================================  ==========
-GDS                 ``atikokan_cat.gds``                  61,478,002
-LEF                 ``atikokan_cat.lef``                  771,082
-Liberty, SS         ``atikokan_cat_SS.lib``               364,439
+GDS                 ``atikokan_cat.gds``                  61,483,298
+LEF                 ``atikokan_cat.lef``                  771,547
+Liberty, SS         ``atikokan_cat_SS.lib``               364,437
 Liberty, FF         ``atikokan_cat_FF.lib``               363,359
-Netlist             ``atikokan_cat.v``                    4,562,690
-Supply netlist      ``atikokan_cat.pg.v``                 5,605,862
-SPEF, SS, TT, FF    ``atikokan_cat_SS.spef`` and others   69,645,830
+Netlist             ``atikokan_cat.v``                    4,562,839
+Supply netlist      ``atikokan_cat.pg.v``                 5,606,071
+SPEF, SS, TT, FF    ``atikokan_cat_SS.spef`` and others   69,646,728 each
 SDC, func           ``atikokan_cat_func.sdc``             226,292
 SDC, shift          ``atikokan_cat_shift.sdc``            222,371
 Pin order           ``pins.cfg``                          2,871
@@ -97,15 +103,15 @@ Scan chains         ``scan_chains.json``                  370,230
 Manifest            ``MANIFEST.tsv``                      11,624
 ==================  ====================================  ==========
 
-The timing model sessions read setup +10.3 ps and hold +13.0 ps at SS, and
-setup +224.8 ps and hold +6.8 ps at FF, from the SDC without
-``set_driving_cell``. Since the sign-off run had not ended, these views are of
-a layout that is not signed off.
+The timing model sessions, one corner each, read setup +13.5 ps and hold +13.0
+ps at SS, and setup +225.1 ps and hold +7.1 ps at FF, from the SDC without
+``set_driving_cell``; these are not sign-off figures. Since the sign-off ended
+open, these views are of a layout that is not signed off.
 
 Open
 ----
 
 The open items are those of the run record "Release 1.1, the error-log ECO".
-The first of them is that both sign-off runs must end, and the record and
-release runs must give SIGNOFF PASS, before release 1.1 can replace release 1.0
-at chip integration.
+The first of them is equiv: until a run decides its 1,197 points, or the
+pending row is accepted, release 1.1 has no SIGNOFF PASS, cannot pass the
+release bars, and release 1.0 stays the block for chip integration.
