@@ -1,5 +1,5 @@
 # ============================================================================
-# added_cells.py    Logic cells of the patched layout new since the start
+# added_cells.py    Logic cells of the patched layout new or rewired since the start
 # ============================================================================
 
 import argparse
@@ -27,6 +27,22 @@ def logic_cells(block):
             and not instance.getMaster().getName().startswith(("DECAP", "FILLER", "TAPCELL"))}
 
 
+def connections(block):
+    """Signal nets of each logic cell, by pin."""
+    result = {}
+    for instance in block.getInsts():
+        if instance.getMaster().getType() in PHYSICAL_TYPES:
+            continue
+        pins = {}
+        for term in instance.getITerms():
+            if term.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = term.getNet()
+            pins[term.getMTerm().getName()] = net.getName() if net is not None else None
+        result[instance.getName()] = pins
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(prog="added_cells.py")
     parser.add_argument("--start", required=True)
@@ -34,18 +50,26 @@ def main():
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    start = logic_cells(read_block(arguments.start))
-    final = logic_cells(read_block(arguments.final))
+    start_block = read_block(arguments.start)
+    final_block = read_block(arguments.final)
+    start = logic_cells(start_block)
+    final = logic_cells(final_block)
     added = sorted(set(final) - set(start))
     removed = sorted(set(start) - set(final))
+    # Start cells that kept their place but not every connection: gates that
+    # the patch took over for its copied cones, and loads of nets that the
+    # patch or the timing round split
+    start_pins = connections(start_block)
+    final_pins = connections(final_block)
+    rewired = sorted(name for name in set(start) & set(final) if start_pins[name] != final_pins[name])
     if not added:
         sys.exit("added_cells.py: error: the final layout has no cell that the start lacks")
 
     with open(arguments.output, "w") as handle:
-        handle.write(f"# logic cells of {arguments.final} not in {arguments.start}, "
-                     f"written by eco/added_cells.py\n")
-        handle.writelines(f"{name}\n" for name in added)
-    print(f"added_cells.py: {len(added)} added, {len(removed)} removed, "
+        handle.write(f"# logic cells of {arguments.final} not in {arguments.start}, and those of "
+                     f"both with a changed connection, written by eco/added_cells.py\n")
+        handle.writelines(f"{name}\n" for name in added + rewired)
+    print(f"added_cells.py: {len(added)} added, {len(rewired)} with a changed connection, {len(removed)} removed, "
           f"{len(final)} logic cells in the final layout, {len(start)} in the start")
 
 

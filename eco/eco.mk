@@ -88,7 +88,7 @@ patch-start: $(if $(filter $(FLOW_WORK),$(START_FLOW)),eco)
 PATCHED_ODB := $(PATCH_DIR)/patched.odb
 
 # Deferred, so that the inputs are hashed once the stages before have run
-PATCH_CELLS_INPUTS = eco/patch_cells.py eco/cones.py $(PATCH_FLOW)/stamps/synth $(PATCH_START)/SHA256SUMS
+PATCH_CELLS_INPUTS = eco/patch_cells.py eco/cones.py eco/restructured.txt $(PATCH_FLOW)/stamps/synth $(PATCH_START)/SHA256SUMS
 PATCH_CELLS_HASH   = $(call content_hash,$(PATCH_CELLS_INPUTS),$(KIT_FINGERPRINT))
 
 patch-cells: patch-synth patch-start
@@ -102,6 +102,7 @@ patch-cells: patch-synth patch-start
 	    PATCH_OUT_ODB=$(PATCHED_ODB) \
 	    PATCH_OUT_CHAINS=$(PATCH_DIR)/scan_chains.json \
 	    PATCH_OUT_REPORT=$(PATCH_DIR)/cells/patch.rpt \
+	    PATCH_RESTRUCTURED=eco/restructured.txt \
 	        openroad -python -exit -threads $(THREADS) eco/patch_cells.py > $(PATCH_DIR)/cells/patch.log 2>&1 \
 	        || { tail -n 20 $(PATCH_DIR)/cells/patch.log; false; },\
 	    grep -v '^    ' $(PATCH_DIR)/cells/patch.rpt)
@@ -191,7 +192,10 @@ patch-scan-shift:
 	    --kit $(KIT_DIR) --work $(BUILD)/checks/patch-scan --threads $(THREADS)
 
 # Equivalence points that sign-off's equiv leaves undecided, checked against
-# release 1.0: the same cone as in its signed-off layout, and RTL proved equal
+# release 1.0: the same cone as in its signed-off layout, and RTL proved equal.
+# It stood in for equiv while the patch kept release 1.0's parity trees; the
+# patch now copies those cones (eco/restructured.txt), so equiv leaves no
+# point and this check is no longer part of patch-signoff.
 PATCH_RTL_EQUIV := $(BUILD)/checks/patch-rtl-equiv
 
 patch-points:
@@ -211,10 +215,23 @@ patch-undecided-cones:
 	$(PYTHON) eco/reports/undecided_cones.py --points $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt \
 	    --old $(PATCH_START)/synth.v --new $(PATCH_NETLIST) --kit $(KIT_DIR)
 
+# The cones that the patch copies from the new netlist by structure although
+# their function is unchanged (eco/restructured.txt, committed), from the
+# points of an equiv run on a patch made without them. RESTRUCTURED_SOURCE
+# names that run in the file's header.
+RESTRUCTURED_POINTS ?= $(BUILD)/signoff/atikokan_cat_eco/equiv/points.txt
+RESTRUCTURED_SOURCE ?= $(RESTRUCTURED_POINTS)
+
+.PHONY: patch-restructured-groups
+
+patch-restructured-groups:
+	$(PYTHON) eco/reports/restructured_groups.py --points $(RESTRUCTURED_POINTS) \
+	    --source "$(RESTRUCTURED_SOURCE)" --out eco/restructured.txt
+
 patch-signoff: pytest-ready patch-timing
 	status=0; \
 	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory patch-targets patch-scan-shift patch-points || status=1; \
+	$(MAKE) --no-print-directory patch-targets patch-scan-shift || status=1; \
 	exit $$status
 
 # The patched layout with every logic cell that the patch and its timing round

@@ -19,6 +19,7 @@ OLD_CHAINS  = os.environ["PATCH_OLD_CHAINS"]
 OUT_ODB     = os.environ["PATCH_OUT_ODB"]
 OUT_CHAINS  = os.environ["PATCH_OUT_CHAINS"]
 OUT_REPORT  = os.environ["PATCH_OUT_REPORT"]
+RESTRUCTURE = os.environ["PATCH_RESTRUCTURED"]
 
 KIT         = os.environ["PATCH_KIT"]
 WORK        = os.path.dirname(OUT_REPORT)
@@ -158,6 +159,42 @@ clock_changes = [key for key in changed if key[1] in ("CLK", "GCLK")]
 if clock_changes:
     fail(f"clock pins changed, which the patch does not handle: {clock_changes[:5]}")
 
+# Cones that equiv cannot decide against the new netlist in the structure of
+# release 1.0 (parity trees that synthesis regrouped) are copied from the new
+# netlist as well, by structure only, so that the layout has the new
+# netlist's gates there. eco/restructured.txt names them.
+def restructure_patterns(path):
+    patterns = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if "/" in line:
+            instance, pin = line.split("/", 1)
+            patterns.append((line, re.compile(re.escape(instance) + "$"), pin))
+        else:
+            text = re.escape(line).replace(re.escape("[*]"), r"\[\d+\]")
+            patterns.append((line, re.compile(text + r"\$"), "D"))
+    if not patterns:
+        fail(f"{path} names no cone")
+    return patterns
+
+
+restructure_lines = restructure_patterns(RESTRUCTURE)
+restructure_hits  = collections.Counter()
+forced = []
+for key in sorted(new_endpoints):
+    name, pin = key
+    for line, pattern, wanted in restructure_lines:
+        if pin == wanted and pattern.match(name):
+            restructure_hits[line] += 1
+            if key in same:
+                forced.append(key)
+            break
+unmatched = [line for line, pattern, wanted in restructure_lines if not restructure_hits[line]]
+if unmatched:
+    fail(f"{len(unmatched)} lines of {RESTRUCTURE} match no endpoint: {unmatched[:5]}")
+
 report("Patch of the start layout")
 report(f"  start database       {START_ODB}")
 report(f"  old netlist          {OLD_NETLIST} ({len(old.cells)} cells)")
@@ -165,6 +202,8 @@ report(f"  new netlist          {NEW_NETLIST} ({len(new.cells)} cells)")
 report(f"  added boundary cells {len(added_cells)}")
 report(f"  restructured cones   {len(different)}, {len(simulated)} differ in simulation "
        f"({ROUNDS} x {PATTERNS} patterns), {len(reading)} read a new register, {len(same)} kept")
+report(f"  restructured inputs  {len(forced)} of {sum(restructure_hits.values())} named in "
+       f"{os.path.basename(RESTRUCTURE)} ({len(restructure_lines)} lines), copied by structure")
 report(f"  changed inputs       {len(changed)} on {len({n for n, p in changed})} existing cells")
 for name, pin in changed:
     report(f"    {name}/{pin}")
@@ -216,7 +255,7 @@ for name in added_cells:
 # Cone copy
 # ----------------------------------------------------------------------------
 
-resolved     = {}
+resolved_normal = {}
 reused_gates = collections.Counter()
 gate_counter = [0]
 
@@ -283,8 +322,14 @@ def reusable_net(old_net):
 simulated_reuse = [0]
 
 
-def resolve(net):
-    """The start database's net that carries the new netlist's net."""
+resolved_exact = {}
+
+
+def resolve(net, exact=False):
+    """The start database's net that carries the new netlist's net. In exact
+    mode a gate of the start database stands in only for a gate of the same
+    structure, never for one that merely simulates alike."""
+    resolved = resolved_exact if exact else resolved_normal
     stack = [net]
     while stack:
         current = stack[-1]
@@ -314,7 +359,7 @@ def resolve(net):
             stack.pop()
             continue
         found = reusable(signature)
-        if found is None and new_traces.get(current) in old_by_trace:
+        if found is None and not exact and new_traces.get(current) in old_by_trace:
             found = reusable_net(old_by_trace[new_traces[current]])
         if found is not None:
             resolved[signature] = found
@@ -360,17 +405,58 @@ def endpoint_term(name, pin):
     return drivers[0].getInst().findITerm("A")
 
 
-for name, pin in rewired:
-    net = resolve(new.endpoint_net((name, pin)))
+def rewire(name, pin, exact):
+    net = resolve(new.endpoint_net((name, pin)), exact)
     term = endpoint_term(name, pin)
+    if term is None:
+        fail(f"{name} has no pin {pin} in the start database")
     previous = term.getNet()
     if previous is not None and previous.getId() == net.getId():
-        continue
+        return
     if previous is not None:
         term.disconnect()
         loose_nets.append(previous)
         rerouted.add(previous.getName())
     term.connect(net)
+
+
+for name, pin in rewired:
+    rewire(name, pin, False)
+for name, pin in forced:
+    rewire(name, pin, True)
+rewired += forced
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+
+# Gates that no longer drive anything are taken out of their nets. They stay
+# in place until the copied gates have had the pick of them (below).
+def signal_terms(inst):
+    return [term for term in inst.getITerms()
+            if term.getSigType() not in ("POWER", "GROUND")]
+
+
+dead = []
+while loose_nets:
+    net = loose_nets.pop()
+    if net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
+        continue
+    drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1:
+        continue
+    inst = drivers[0]
+    master = inst.getMaster().getName()
+    if SEQUENTIAL.match(master) or inst.getMaster().getType() != "CORE" or inst.isDoNotTouch():
+        continue
+    for term in signal_terms(inst):
+        if term.getNet() is None:
+            continue
+        if term.isInputSignal():
+            loose_nets.append(term.getNet())
+        rerouted.add(term.getNet().getName())
+        term.disconnect()
+    dead.append(inst)
 
 # ----------------------------------------------------------------------------
 # Clocks and scan enable of the new flops
@@ -441,29 +527,193 @@ for name in added_cells:
     inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
 
 # ----------------------------------------------------------------------------
-# Dead logic
+# Reuse of dead gates in place
 # ----------------------------------------------------------------------------
 
+# A copied gate takes the place of the nearest dead gate of the same function
+# (any size or flavour), which keeps its site and its size; the closest pairs
+# are taken first. Dead gates that are left over are removed.
+def grid_key(point, step):
+    return (point[0] // step, point[1] // step)
+
+
+def ring(buckets, gx, gy, radius, point):
+    found = []
+    for bx in range(gx - radius, gx + radius + 1):
+        for by in range(gy - radius, gy + radius + 1):
+            if max(abs(bx - gx), abs(by - gy)) != radius:
+                continue
+            for other in buckets.get((bx, by), []):
+                x, y = centre(other)
+                found.append((abs(x - point[0]) + abs(y - point[1]), other.getId(), other))
+    return found
+
+
+grid = 10 * block.getDbUnitsPerMicron()
+reconnected = []
+reconnected_by_function = collections.Counter()
+taken_created, taken_dead = set(), set()
+# Rounds: a copied gate whose near candidates went to closer pairs looks
+# again among the dead gates that are left
+for round_number in range(8):
+    free_by_function = collections.defaultdict(lambda: collections.defaultdict(list))
+    for inst in dead:
+        if inst.getId() not in taken_dead:
+            key = grid_key(centre(inst), grid)
+            free_by_function[base_function(inst.getMaster().getName())][key].append(inst)
+    pairs = []
+    for inst in created_insts:
+        master = inst.getMaster().getName()
+        if SEQUENTIAL.match(master) or inst.getId() in taken_created:
+            continue
+        buckets = free_by_function.get(base_function(master))
+        if not buckets:
+            continue
+        point = centre(inst)
+        gx, gy = grid_key(point, grid)
+        found, radius = [], 0
+        while not found and radius < 400:
+            found = ring(buckets, gx, gy, radius, point)
+            radius += 1
+        # the next ring may hold a nearer gate
+        found += ring(buckets, gx, gy, radius, point)
+        for distance, other_id, other in found:
+            pairs.append((distance, inst.getId(), other_id, inst, other))
+    if not pairs:
+        break
+    for distance, created_id, dead_id, inst, other in sorted(pairs, key=lambda pair: pair[:3]):
+        if created_id in taken_created or dead_id in taken_dead:
+            continue
+        terms = {term.getMTerm().getName(): term for term in signal_terms(other)}
+        wanted = {term.getMTerm().getName(): term.getNet() for term in signal_terms(inst)}
+        if set(terms) != set(wanted):
+            continue
+        taken_created.add(created_id)
+        taken_dead.add(dead_id)
+        for pin, net in wanted.items():
+            if net is not None:
+                terms[pin].connect(net)
+        reconnected.append(other)
+        reconnected_by_function[base_function(other.getMaster().getName())] += 1
+
+created_insts = [inst for inst in created_insts if inst.getId() not in taken_created]
+for inst in list(block.getInsts()):
+    if inst.getId() in taken_created:
+        odb.dbInst_destroy(inst)
+
+# The pairs above follow first guesses of where the copied gates belong, so
+# the taken-over gates then swap their connections pairwise, between gates of
+# the same function, wherever that shortens the half-perimeter wire length of
+# the nets they drive and read. Each keeps its site and size.
+def owner_point(owner):
+    return points_of[owner]
+
+
+points_of = {}
+for inst in block.getInsts():
+    if inst.isPlaced():
+        points_of[inst.getId()] = centre(inst)
+for bterm in block.getBTerms():
+    box = bterm.getBBox()
+    points_of[("port", bterm.getName())] = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+swappable = {inst.getId(): inst for inst in reconnected}
+pins_of = {}
+owners_of = collections.defaultdict(collections.Counter)
+for inst_id, inst in swappable.items():
+    pins_of[inst_id] = {}
+    for term in signal_terms(inst):
+        net = term.getNet()
+        if net is None:
+            continue
+        pins_of[inst_id][term.getMTerm().getName()] = net.getId()
+        if net.getId() in owners_of:
+            continue
+        for other in net.getITerms():
+            if other.getSigType() not in ("POWER", "GROUND"):
+                owners_of[net.getId()][other.getInst().getId()] += 1
+        for bterm in net.getBTerms():
+            owners_of[net.getId()][("port", bterm.getName())] += 1
+
+
+def hpwl(net_id):
+    owners = [owner for owner, count in owners_of[net_id].items() if count > 0]
+    if len(owners) < 2:
+        return 0
+    xs = [points_of[owner][0] for owner in owners]
+    ys = [points_of[owner][1] for owner in owners]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def swap(a, b):
+    for pin in pins_of[a]:
+        net_a, net_b = pins_of[a][pin], pins_of[b][pin]
+        owners_of[net_a][a] -= 1
+        owners_of[net_a][b] += 1
+        owners_of[net_b][b] -= 1
+        owners_of[net_b][a] += 1
+        pins_of[a][pin], pins_of[b][pin] = net_b, net_a
+
+
+swap_classes = collections.defaultdict(lambda: collections.defaultdict(list))
+for inst_id, inst in swappable.items():
+    key = (base_function(inst.getMaster().getName()), tuple(sorted(pins_of[inst_id])))
+    swap_classes[key][grid_key(points_of[inst_id], grid)].append(inst_id)
+
+# Sites do not move, so each gate's partners are its 16 nearest gates of the
+# same class, found once
+NEAREST = 16
+partners = {}
+for key, buckets in swap_classes.items():
+    for (gx, gy), members in buckets.items():
+        candidates = [other for bx in (gx - 1, gx, gx + 1) for by in (gy - 1, gy, gy + 1)
+                      for other in buckets.get((bx, by), [])]
+        for a in members:
+            ax, ay = points_of[a]
+            ranked = sorted((abs(points_of[b][0] - ax) + abs(points_of[b][1] - ay), b)
+                            for b in candidates if b != a)
+            partners[a] = [b for distance, b in ranked[:NEAREST]]
+
+wire_before = sum(hpwl(net_id) for net_id in owners_of)
+wire_now = wire_before
+swaps = 0
+for sweep in range(20):
+    sweep_swaps = 0
+    for a in sorted(partners):
+        for b in partners[a]:
+            nets = set(pins_of[a].values()) | set(pins_of[b].values())
+            before = sum(hpwl(net_id) for net_id in nets)
+            swap(a, b)
+            after = sum(hpwl(net_id) for net_id in nets)
+            if after < before:
+                sweep_swaps += 1
+                wire_now -= before - after
+            else:
+                swap(a, b)
+    swaps += sweep_swaps
+    print(f"patch: swap sweep {sweep + 1}: {sweep_swaps} swaps, {wire_now / block.getDbUnitsPerMicron():.0f} um")
+    if sweep_swaps == 0:
+        break
+wire_after = sum(hpwl(net_id) for net_id in owners_of)
+
+nets_by_id = {}
+for inst in swappable.values():
+    for term in signal_terms(inst):
+        if term.getNet() is not None:
+            nets_by_id[term.getNet().getId()] = term.getNet()
+for inst_id, inst in swappable.items():
+    for term in signal_terms(inst):
+        wanted = nets_by_id[pins_of[inst_id][term.getMTerm().getName()]]
+        if term.getNet() is None or term.getNet().getId() != wanted.getId():
+            term.disconnect()
+            term.connect(wanted)
+
 removed = []
-while loose_nets:
-    net = loose_nets.pop()
-    if net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
+for inst in dead:
+    if inst.getId() in taken_dead:
         continue
-    drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
-    if len(drivers) != 1:
-        continue
-    inst = drivers[0]
-    master = inst.getMaster().getName()
-    if SEQUENTIAL.match(master) or inst.getMaster().getType() != "CORE" or inst.isDoNotTouch():
-        continue
-    for term in inst.getITerms():
-        if term.isInputSignal() and term.getNet() is not None:
-            loose_nets.append(term.getNet())
-            rerouted.add(term.getNet().getName())
-    removed.append((inst.getName(), master))
+    removed.append((inst.getName(), inst.getMaster().getName()))
     odb.dbInst_destroy(inst)
-    if not net.getITerms() and not net.getBTerms():
-        odb.dbNet_destroy(net)
 
 # Nets that lost their last pin
 for net in list(block.getNets()):
@@ -473,7 +723,12 @@ for net in list(block.getNets()):
 report(f"  gates reused         {sum(reused_gates.values())} by structure, "
        f"{simulated_reuse[0]} by simulated value")
 report(f"  cells created        {len(created_insts)} ({len(added_cells)} flops, "
-       f"{gate_counter[0]} gates)")
+       f"{len(created_insts) - len(added_cells)} gates; {gate_counter[0]} gates copied)")
+report(f"  gates reconnected    {len(reconnected)} dead start gates took copied gates' "
+       f"connections in place: " + ", ".join(f"{f} {c}" for f, c in sorted(reconnected_by_function.items())))
+unit = block.getDbUnitsPerMicron()
+report(f"  pairwise swaps       {swaps} in {sweep + 1} sweeps: half-perimeter wire of the nets of the "
+       f"taken-over gates {wire_before / unit:.0f} um before, {wire_after / unit:.0f} um after")
 report(f"  start cells removed  {len(removed)}")
 for name, master in sorted(removed):
     report(f"    {name} ({master})")
@@ -556,7 +811,7 @@ with open(OUT_CHAINS, "w") as handle:
 
 # Every net with a new, removed or moved pin is routed again
 touched = set(rerouted)
-for inst in created_insts:
+for inst in created_insts + reconnected:
     for term in inst.getITerms():
         if term.getNet() is not None:
             touched.add(term.getNet().getName())
