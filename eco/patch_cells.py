@@ -655,13 +655,99 @@ def swap(a, b):
         pins_of[a][pin], pins_of[b][pin] = net_b, net_a
 
 
+# Copied gates that found no dead gate to take over are placed later, by
+# legalization near where they are put here; they count in the wire length
+# and follow the others to the middle of their nets.
+floating = {inst.getId(): inst for inst in created_insts
+            if not SEQUENTIAL.match(inst.getMaster().getName())}
+for inst_id, inst in list(swappable.items()) + list(floating.items()):
+    pins_of.setdefault(inst_id, {})
+    for term in signal_terms(inst):
+        net = term.getNet()
+        if net is None:
+            continue
+        pins_of[inst_id][term.getMTerm().getName()] = net.getId()
+        if net.getId() in owners_of:
+            continue
+        for other in net.getITerms():
+            if other.getSigType() not in ("POWER", "GROUND"):
+                owners_of[net.getId()][other.getInst().getId()] += 1
+        for bterm in net.getBTerms():
+            owners_of[net.getId()][("port", bterm.getName())] += 1
+
 swap_classes = collections.defaultdict(lambda: collections.defaultdict(list))
+class_of = {}
 for inst_id, inst in swappable.items():
     key = (base_function(inst.getMaster().getName()), tuple(sorted(pins_of[inst_id])))
+    class_of[inst_id] = key
     swap_classes[key][grid_key(points_of[inst_id], grid)].append(inst_id)
 
-# Sites do not move, so each gate's partners are its 16 nearest gates of the
-# same class, found once
+
+class_size = collections.Counter(class_of.values())
+
+
+def target(a):
+    """The middle of the optimal region of a gate: the median of the bounding
+    boxes of its nets without it."""
+    xs, ys = [], []
+    for net_id in set(pins_of[a].values()):
+        owners = [owner for owner, count in owners_of[net_id].items() if count > 0 and owner != a]
+        if not owners:
+            continue
+        px = [points_of[owner][0] for owner in owners]
+        py = [points_of[owner][1] for owner in owners]
+        xs += [min(px), max(px)]
+        ys += [min(py), max(py)]
+    if not xs:
+        return points_of[a]
+    xs.sort()
+    ys.sort()
+    return ((xs[(len(xs) - 1) // 2] + xs[len(xs) // 2]) // 2, (ys[(len(ys) - 1) // 2] + ys[len(ys) // 2]) // 2)
+
+
+def ring_cells(gx, gy, radius):
+    if radius == 0:
+        return [(gx, gy)]
+    cells = [(bx, by) for bx in range(gx - radius, gx + radius + 1) for by in (gy - radius, gy + radius)]
+    cells += [(bx, by) for bx in (gx - radius, gx + radius) for by in range(gy - radius + 1, gy + radius)]
+    return cells
+
+
+def ring_of_class(buckets, gx, gy, radius, point):
+    found = []
+    for bx, by in ring_cells(gx, gy, radius):
+        for other in buckets.get((bx, by), []):
+            x, y = points_of[other]
+            found.append((abs(x - point[0]) + abs(y - point[1]), other))
+    return found
+
+
+def nearest_of_class(key, point, count):
+    buckets = swap_classes[key]
+    count = min(count, class_size[key])
+    gx, gy = grid_key(point, grid)
+    found, radius = [], 0
+    while len(found) < count and radius < 400:
+        found += ring_of_class(buckets, gx, gy, radius, point)
+        radius += 1
+    found += ring_of_class(buckets, gx, gy, radius, point)
+    return [other for distance, other in sorted(found)[:count]]
+
+
+def try_swap(a, b):
+    """Swaps a and b if that shortens the wire; returns the gain."""
+    nets = set(pins_of[a].values()) | set(pins_of[b].values())
+    before = sum(hpwl(net_id) for net_id in nets)
+    swap(a, b)
+    after = sum(hpwl(net_id) for net_id in nets)
+    if after < before:
+        return before - after
+    swap(a, b)
+    return 0
+
+
+# Sites do not move, so each gate's local partners are its 16 nearest gates
+# of the same class, found once
 NEAREST = 16
 partners = {}
 for key, buckets in swap_classes.items():
@@ -677,24 +763,56 @@ for key, buckets in swap_classes.items():
 wire_before = sum(hpwl(net_id) for net_id in owners_of)
 wire_now = wire_before
 swaps = 0
-for sweep in range(20):
-    sweep_swaps = 0
-    for a in sorted(partners):
-        for b in partners[a]:
-            nets = set(pins_of[a].values()) | set(pins_of[b].values())
-            before = sum(hpwl(net_id) for net_id in nets)
-            swap(a, b)
-            after = sum(hpwl(net_id) for net_id in nets)
-            if after < before:
-                sweep_swaps += 1
-                wire_now -= before - after
-            else:
-                swap(a, b)
-    swaps += sweep_swaps
-    print(f"patch: swap sweep {sweep + 1}: {sweep_swaps} swaps, {wire_now / block.getDbUnitsPerMicron():.0f} um")
-    if sweep_swaps == 0:
-        break
-wire_after = sum(hpwl(net_id) for net_id in owners_of)
+sweeps = 0
+for outer in range(4):
+    # Global swaps: each gate tries the 8 gates of its class nearest to the
+    # middle of its nets, then local swaps until none helps
+    for sweep in range(6):
+        sweep_swaps = 0
+        for a in sorted(swappable):
+            point = target(a)
+            if abs(point[0] - points_of[a][0]) + abs(point[1] - points_of[a][1]) < grid // 2:
+                continue
+            for b in nearest_of_class(class_of[a], point, 8):
+                if b == a:
+                    continue
+                gain = try_swap(a, b)
+                if gain:
+                    sweep_swaps += 1
+                    wire_now -= gain
+                    break
+        swaps += sweep_swaps
+        sweeps += 1
+        print(f"patch: global swap sweep {outer + 1}.{sweep + 1}: {sweep_swaps} swaps, "
+              f"{wire_now / block.getDbUnitsPerMicron():.0f} um")
+        if sweep_swaps == 0:
+            break
+    for sweep in range(20):
+        sweep_swaps = 0
+        for a in sorted(partners):
+            for b in partners[a]:
+                gain = try_swap(a, b)
+                if gain:
+                    sweep_swaps += 1
+                    wire_now -= gain
+        swaps += sweep_swaps
+        sweeps += 1
+        print(f"patch: local swap sweep {outer + 1}.{sweep + 1}: {sweep_swaps} swaps, "
+              f"{wire_now / block.getDbUnitsPerMicron():.0f} um")
+        if sweep_swaps == 0:
+            break
+    # The gates to be placed move to the middle of their nets
+    for step in range(4):
+        for c in sorted(floating):
+            points_of[c] = target(c)
+    wire_now = sum(hpwl(net_id) for net_id in owners_of)
+    print(f"patch: placed gates moved, {wire_now / block.getDbUnitsPerMicron():.0f} um")
+wire_after = wire_now
+
+for c, inst in floating.items():
+    box = inst.getBBox()
+    inst.setLocation(points_of[c][0] - (box.xMax() - box.xMin()) // 2,
+                     points_of[c][1] - (box.yMax() - box.yMin()) // 2)
 
 nets_by_id = {}
 for inst in swappable.values():
@@ -727,7 +845,7 @@ report(f"  cells created        {len(created_insts)} ({len(added_cells)} flops, 
 report(f"  gates reconnected    {len(reconnected)} dead start gates took copied gates' "
        f"connections in place: " + ", ".join(f"{f} {c}" for f, c in sorted(reconnected_by_function.items())))
 unit = block.getDbUnitsPerMicron()
-report(f"  pairwise swaps       {swaps} in {sweep + 1} sweeps: half-perimeter wire of the nets of the "
+report(f"  pairwise swaps       {swaps} in {sweeps} sweeps: half-perimeter wire of the nets of the "
        f"taken-over gates {wire_before / unit:.0f} um before, {wire_after / unit:.0f} um after")
 report(f"  start cells removed  {len(removed)}")
 for name, master in sorted(removed):
