@@ -108,21 +108,58 @@ patch-cells: patch-synth patch-start
 	    grep -v '^    ' $(PATCH_DIR)/cells/patch.rpt)
 
 # ----------------------------------------------------------------------------
-# Routing of the patch
+# Repair of the patch before routing
 # ----------------------------------------------------------------------------
 
 PATCH_ORFS   = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_VARIANT=patch
+REPAIRED_ODB := $(PATCH_DIR)/repaired.odb
+
+# Sign-off's parasitics of the start layout, for the nets that the patch
+# leaves alone. Release 1.0's configuration reads $(FLOW_WORK)/eco.odb, so
+# the start must be that database.
+START_PARASITICS := $(BUILD)/signoff/start-input/parasitics
+
+.PHONY: patch-start-parasitics patch-repair
+
+patch-start-parasitics: patch-start
+	cmp -s $(PATCH_START)/eco.odb $(FLOW_WORK)/eco.odb || \
+	    { echo "patch-start-parasitics: the start is not $(FLOW_WORK)/eco.odb" >&2; false; }
+	$(call run_stage,patch-start-parasitics,$(call content_hash,$(PATCH_START)/SHA256SUMS,$(KIT_FINGERPRINT)),\
+	    signoff run signoff/atikokan_cat.toml -j $(THREADS) --only parasitics --out $(BUILD)/signoff/start-input,\
+	    test -s $(START_PARASITICS)/SS.spef)
+
+PATCH_REPAIR_SETUP_MARGIN ?= 8
+PATCH_REPAIR_HASH = $(call content_hash,eco/repair.tcl eco/session.tcl eco/procedures.tcl \
+    flow/eco/checks.tcl flow/hooks/eco_clock_balance.tcl flow/hooks/wire_rc.tcl constraints/func.sdc \
+    flow/eco/modes.sdc,$(PATCH_CELLS_HASH) $(PATCH_REPAIR_SETUP_MARGIN))
+
+patch-repair: patch-cells patch-start-parasitics
+	$(call run_stage,patch-repair,$(PATCH_REPAIR_HASH),\
+	    $(PATCH_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/eco/repair.tcl RUN_LOG_NAME_STEM=7_0_patch_repair \
+	        REPAIR_INPUT_ODB=$(abspath $(PATCHED_ODB)) REPAIR_OUTPUT_ODB=$(abspath $(REPAIRED_ODB)) \
+	        REPAIR_START_ODB=$(abspath $(PATCH_START)/eco.odb) REPAIR_BASELINE_ODB=$(abspath $(PATCH_START)/eco.odb) \
+	        REPAIR_PARASITICS=$(abspath $(START_PARASITICS))/SS.spef \
+	        REPAIR_SETUP_MARGIN=$(PATCH_REPAIR_SETUP_MARGIN) \
+	        REPAIR_CLOCK_TCL=$(FLOW_DIRECTORY)/hooks/eco_clock_balance.tcl run,\
+	    mkdir -p $(PATCH_DIR)/repair && \
+	    cp $(FLOW_WORK)/reports/asap7/atikokan_cat/patch/patch_repair.rpt $(PATCH_DIR)/repair/ && \
+	    grep -v '^    ' $(PATCH_DIR)/repair/patch_repair.rpt)
+
+# ----------------------------------------------------------------------------
+# Routing of the patch
+# ----------------------------------------------------------------------------
+
 ROUTED_PATCH := $(PATCH_DIR)/routed.odb
 
 .PHONY: patch-route
 
-PATCH_ROUTE_HASH = $(call content_hash,eco/route.tcl flow/eco/checks.tcl,$(PATCH_CELLS_HASH))
+PATCH_ROUTE_HASH = $(call content_hash,eco/route.tcl flow/eco/checks.tcl,$(PATCH_REPAIR_HASH))
 
-patch-route: patch-cells
+patch-route: patch-repair
 	$(call run_stage,patch-route,$(PATCH_ROUTE_HASH),\
 	    mkdir -p $(PATCH_DIR)/route && \
 	    $(PATCH_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/eco/route.tcl RUN_LOG_NAME_STEM=7_0_patch_route \
-	        PATCH_ROUTE_ODB=$(abspath $(PATCHED_ODB)) PATCH_ROUTE_OUT=$(abspath $(ROUTED_PATCH)) \
+	        PATCH_ROUTE_ODB=$(abspath $(REPAIRED_ODB)) PATCH_ROUTE_OUT=$(abspath $(ROUTED_PATCH)) \
 	        PATCH_CHECKS_TCL=$(FLOW_DIRECTORY)/eco/checks.tcl run,\
 	    cp $(FLOW_WORK)/reports/asap7/atikokan_cat/patch/patch_route.rpt $(PATCH_DIR)/route/ && \
 	    cat $(PATCH_DIR)/route/patch_route.rpt)
@@ -176,6 +213,7 @@ timing-hash:
 # timing round moved (eco/moved.txt), and committed.
 patch-frozen-table:
 	$(PYTHON) eco/frozen_table.py --patch-report $(PATCH_DIR)/cells/patch.rpt \
+	    --repair-report $(PATCH_DIR)/repair/patch_repair.rpt \
 	    --moved eco/moved.txt --out signoff/atikokan_cat_eco.frozen.toml
 
 patch-targets:
