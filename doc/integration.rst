@@ -117,15 +117,19 @@ The change is an ECO on release 1.0's layout. Its sign-off keeps the pins, the
 pin order, the outline, the placement and the clock tree of release 1.0 (the
 frozen check, run record "Release 1.1, the error-log ECO"), so sections 1.1 to
 1.3 hold for both releases, and ``make handoff`` stops when the macro placement of
-the database differs from ``flow/macro_placement.tsv``. The patch removed 195
-gates of the read data multiplexer and added 524 cells, 98 of them flops on the
-clock trees, and the timing round (setup margin 8 ps) added 179 cells, resized
-4 and moved one flop of the lookup pipeline by one site. The figures that the
-patch changes are given per release where they are listed below. The other
-figures in these notes were measured on release 1.0's layout. Release 1.1's
-sign-off ended SIGNOFF OPEN, with equiv open on its pending row (run record
-"Release 1.1"), so its layout is not signed off, and the chip should be built
-around release 1.0 until it is.
+the database differs from ``flow/macro_placement.tsv``. The release 1.1 figures
+listed below (scan chains, views) are those of the patch of commit b60f25c, which
+removed 195 gates of the read data multiplexer, added 524 cells, 98 of them
+flops on the clock trees, and whose timing round added 179 cells, resized 4 and
+moved one flop of the lookup pipeline by one site. Its sign-off ended SIGNOFF
+OPEN with equiv undecided (run record "Release 1.1"). The patch that the
+project now builds also takes the ways' parity and address cones in the
+structure of the resynthesized netlist (5,023 start gates reconnected in place,
+223 removed, 109 upsized and moved); pins, pin order, outline and macro
+placement stay release 1.0's, but its routed figures are not yet measured.
+The other figures in these notes were measured on release 1.0's layout.
+Release 1.1's layout is not signed off, and the chip should be built around
+release 1.0 until it is.
 
 2 Clocks
 ========

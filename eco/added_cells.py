@@ -61,7 +61,10 @@ def main():
     # patch or the timing round split
     start_pins = connections(start_block)
     final_pins = connections(final_block)
-    rewired = sorted(name for name in set(start) & set(final) if start_pins[name] != final_pins[name])
+    # (macros left out: the patch rewires the check-bit inputs of the ways)
+    rewired = sorted(name for name in set(start) & set(final)
+                     if start_pins[name] != final_pins[name]
+                     and final_block.findInst(name).getMaster().getType() != "BLOCK")
     if not added:
         sys.exit("added_cells.py: error: the final layout has no cell that the start lacks")
 

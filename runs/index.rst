@@ -25,6 +25,8 @@ closure                 GDS, ECO    +6.0      0         +2.0       0         0  
 release-1.1-first       GDS, patch  +7.0      0         +8.6       0         not run   5,745.6         34,757
 release-1.1             GDS, patch  +5.7      0         +8.7       0         not done  5,749.3         34,762
 release-1.1-round8      GDS, patch  +9.3      0         +8.7       0         pass      5,749.5         34,764
+restructure-placed      placement   -536.5    -137,641  n/a        n/a       n/a       not recorded    not recorded
+restructure-repaired    placement   +8.2      0         n/a        0         n/a       not recorded    35,745
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -54,6 +56,12 @@ after its timing round, whose DRC had not finished at the time of the record.
 release-1.1-round8 is the same patch after a timing round with a setup margin
 of 8 ps, and its whole sign-off run (SIGNOFF OPEN, equiv on its pending row,
 every other check passed); it is release 1.1's layout.
+restructure-placed and restructure-repaired are the patch that also copies the
+parity cones that equiv left undecided (commit f224713), before and after its
+repair at SS, timed on the placement with the SPEF of an earlier layout for the
+nets it shares and placement estimates for the others; overflow is that of its
+global route (run record eco-1.1.rst, section "The parity cones in the new
+structure"). Its cells are counted as the release-1.1-first row counts them.
 Cells and area are standard cells without taps, fill and decap. The
 release-1.1 rows count them as the closure row does (34,256 cells and
 5,677.0 um2 in release 1.0), the release-1.1-first row in a way that gave 34,254

@@ -1,6 +1,12 @@
 Release 1.1
 ===========
 
+This record is of the release run of the patch that kept release 1.0's parity
+trees (commit b60f25c). The patch that the project builds from commit f224713
+on also copies those trees from the resynthesized netlist and is repaired
+before routing; its release run has not yet been made (run record "Release
+1.1, the error-log ECO", section "The parity cones in the new structure").
+
 Release 1.1 is release 1.0's layout with the error log ``ERR_LOG`` patched in
 (run record "Release 1.1, the error-log ECO"). Its release run was
 
