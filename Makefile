@@ -30,6 +30,13 @@ all: place
 -include flow/handoff.mk
 -include eco/eco.mk
 
+# The flow's own make runs one job at a time, even under 'make -j': its
+# synthesis rule names two targets (netlist and SDC), so a parallel make runs
+# yosys twice at once in one results folder, and one run can read the other's
+# half-written memory list. Set here, not in flow/flow.mk, whose content is an
+# input of every stage's hash.
+ORFS += -j 1
+
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
