@@ -430,8 +430,8 @@ rewired += forced
 # Dead logic
 # ----------------------------------------------------------------------------
 
-# Gates that no longer drive anything are taken out of their nets. They stay
-# in place until the copied gates have had the pick of them (below).
+# Gates that no longer drive anything are taken out of their nets, and out
+# of the layout once the new flops have their clocks (below).
 def signal_terms(inst):
     return [term for term in inst.getITerms()
             if term.getSigType() not in ("POWER", "GROUND")]
@@ -482,7 +482,9 @@ def net_neighbours(inst):
     return points
 
 
-# First placement guess: the mean of placed neighbours, spread to new cells
+# First placement guess: the mean of placed neighbours, spread to new cells.
+# The new flops keep it (up to legalisation); the copied gates start from it
+# in global placement (below).
 for step in range(12):
     for inst in created_insts:
         points = net_neighbours(inst)
@@ -527,310 +529,25 @@ for name in added_cells:
     inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
 
 # ----------------------------------------------------------------------------
-# Reuse of dead gates in place
+# Removal of dead gates
 # ----------------------------------------------------------------------------
 
-# A copied gate takes the place of the nearest dead gate of the same function
-# (any size or flavour), which keeps its site and its size; the closest pairs
-# are taken first. Dead gates that are left over are removed.
+# Dead gates leave the layout, and their sites are free for the copied gates.
+# What each one was and where it stood is kept, so that a copied gate that
+# lands beside a dead gate of its own function can take that gate over.
 def grid_key(point, step):
     return (point[0] // step, point[1] // step)
 
 
-def ring(buckets, gx, gy, radius, point):
-    found = []
-    for bx in range(gx - radius, gx + radius + 1):
-        for by in range(gy - radius, gy + radius + 1):
-            if max(abs(bx - gx), abs(by - gy)) != radius:
-                continue
-            for other in buckets.get((bx, by), []):
-                x, y = centre(other)
-                found.append((abs(x - point[0]) + abs(y - point[1]), other.getId(), other))
-    return found
+def signal_pins(master):
+    return tuple(sorted(mterm.getName() for mterm in master.getMTerms()
+                        if mterm.getSigType() not in ("POWER", "GROUND")))
 
 
-grid = 10 * block.getDbUnitsPerMicron()
-reconnected = []
-reconnected_by_function = collections.Counter()
-taken_created, taken_dead = set(), set()
-# Rounds: a copied gate whose near candidates went to closer pairs looks
-# again among the dead gates that are left
-for round_number in range(8):
-    free_by_function = collections.defaultdict(lambda: collections.defaultdict(list))
-    for inst in dead:
-        if inst.getId() not in taken_dead:
-            key = grid_key(centre(inst), grid)
-            free_by_function[base_function(inst.getMaster().getName())][key].append(inst)
-    pairs = []
-    for inst in created_insts:
-        master = inst.getMaster().getName()
-        if SEQUENTIAL.match(master) or inst.getId() in taken_created:
-            continue
-        buckets = free_by_function.get(base_function(master))
-        if not buckets:
-            continue
-        point = centre(inst)
-        gx, gy = grid_key(point, grid)
-        found, radius = [], 0
-        while not found and radius < 400:
-            found = ring(buckets, gx, gy, radius, point)
-            radius += 1
-        # the next ring may hold a nearer gate
-        found += ring(buckets, gx, gy, radius, point)
-        for distance, other_id, other in found:
-            pairs.append((distance, inst.getId(), other_id, inst, other))
-    if not pairs:
-        break
-    for distance, created_id, dead_id, inst, other in sorted(pairs, key=lambda pair: pair[:3]):
-        if created_id in taken_created or dead_id in taken_dead:
-            continue
-        terms = {term.getMTerm().getName(): term for term in signal_terms(other)}
-        wanted = {term.getMTerm().getName(): term.getNet() for term in signal_terms(inst)}
-        if set(terms) != set(wanted):
-            continue
-        taken_created.add(created_id)
-        taken_dead.add(dead_id)
-        for pin, net in wanted.items():
-            if net is not None:
-                terms[pin].connect(net)
-        reconnected.append(other)
-        reconnected_by_function[base_function(other.getMaster().getName())] += 1
-
-created_insts = [inst for inst in created_insts if inst.getId() not in taken_created]
-for inst in list(block.getInsts()):
-    if inst.getId() in taken_created:
-        odb.dbInst_destroy(inst)
-
-# The pairs above follow first guesses of where the copied gates belong, so
-# the taken-over gates then swap their connections pairwise, between gates of
-# the same function, wherever that shortens the half-perimeter wire length of
-# the nets they drive and read. Each keeps its site and size.
-def owner_point(owner):
-    return points_of[owner]
-
-
-points_of = {}
-for inst in block.getInsts():
-    if inst.isPlaced():
-        points_of[inst.getId()] = centre(inst)
-for bterm in block.getBTerms():
-    box = bterm.getBBox()
-    points_of[("port", bterm.getName())] = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-swappable = {inst.getId(): inst for inst in reconnected}
-pins_of = {}
-owners_of = collections.defaultdict(collections.Counter)
-for inst_id, inst in swappable.items():
-    pins_of[inst_id] = {}
-    for term in signal_terms(inst):
-        net = term.getNet()
-        if net is None:
-            continue
-        pins_of[inst_id][term.getMTerm().getName()] = net.getId()
-        if net.getId() in owners_of:
-            continue
-        for other in net.getITerms():
-            if other.getSigType() not in ("POWER", "GROUND"):
-                owners_of[net.getId()][other.getInst().getId()] += 1
-        for bterm in net.getBTerms():
-            owners_of[net.getId()][("port", bterm.getName())] += 1
-
-
-def hpwl(net_id):
-    owners = [owner for owner, count in owners_of[net_id].items() if count > 0]
-    if len(owners) < 2:
-        return 0
-    xs = [points_of[owner][0] for owner in owners]
-    ys = [points_of[owner][1] for owner in owners]
-    return max(xs) - min(xs) + max(ys) - min(ys)
-
-
-def swap(a, b):
-    for pin in pins_of[a]:
-        net_a, net_b = pins_of[a][pin], pins_of[b][pin]
-        owners_of[net_a][a] -= 1
-        owners_of[net_a][b] += 1
-        owners_of[net_b][b] -= 1
-        owners_of[net_b][a] += 1
-        pins_of[a][pin], pins_of[b][pin] = net_b, net_a
-
-
-# Copied gates that found no dead gate to take over are placed later, by
-# legalization near where they are put here; they count in the wire length
-# and follow the others to the middle of their nets.
-floating = {inst.getId(): inst for inst in created_insts
-            if not SEQUENTIAL.match(inst.getMaster().getName())}
-for inst_id, inst in list(swappable.items()) + list(floating.items()):
-    pins_of.setdefault(inst_id, {})
-    for term in signal_terms(inst):
-        net = term.getNet()
-        if net is None:
-            continue
-        pins_of[inst_id][term.getMTerm().getName()] = net.getId()
-        if net.getId() in owners_of:
-            continue
-        for other in net.getITerms():
-            if other.getSigType() not in ("POWER", "GROUND"):
-                owners_of[net.getId()][other.getInst().getId()] += 1
-        for bterm in net.getBTerms():
-            owners_of[net.getId()][("port", bterm.getName())] += 1
-
-swap_classes = collections.defaultdict(lambda: collections.defaultdict(list))
-class_of = {}
-for inst_id, inst in swappable.items():
-    key = (base_function(inst.getMaster().getName()), tuple(sorted(pins_of[inst_id])))
-    class_of[inst_id] = key
-    swap_classes[key][grid_key(points_of[inst_id], grid)].append(inst_id)
-
-
-class_size = collections.Counter(class_of.values())
-
-
-def target(a):
-    """The middle of the optimal region of a gate: the median of the bounding
-    boxes of its nets without it."""
-    xs, ys = [], []
-    for net_id in set(pins_of[a].values()):
-        owners = [owner for owner, count in owners_of[net_id].items() if count > 0 and owner != a]
-        if not owners:
-            continue
-        px = [points_of[owner][0] for owner in owners]
-        py = [points_of[owner][1] for owner in owners]
-        xs += [min(px), max(px)]
-        ys += [min(py), max(py)]
-    if not xs:
-        return points_of[a]
-    xs.sort()
-    ys.sort()
-    return ((xs[(len(xs) - 1) // 2] + xs[len(xs) // 2]) // 2, (ys[(len(ys) - 1) // 2] + ys[len(ys) // 2]) // 2)
-
-
-def ring_cells(gx, gy, radius):
-    if radius == 0:
-        return [(gx, gy)]
-    cells = [(bx, by) for bx in range(gx - radius, gx + radius + 1) for by in (gy - radius, gy + radius)]
-    cells += [(bx, by) for bx in (gx - radius, gx + radius) for by in range(gy - radius + 1, gy + radius)]
-    return cells
-
-
-def ring_of_class(buckets, gx, gy, radius, point):
-    found = []
-    for bx, by in ring_cells(gx, gy, radius):
-        for other in buckets.get((bx, by), []):
-            x, y = points_of[other]
-            found.append((abs(x - point[0]) + abs(y - point[1]), other))
-    return found
-
-
-def nearest_of_class(key, point, count):
-    buckets = swap_classes[key]
-    count = min(count, class_size[key])
-    gx, gy = grid_key(point, grid)
-    found, radius = [], 0
-    while len(found) < count and radius < 400:
-        found += ring_of_class(buckets, gx, gy, radius, point)
-        radius += 1
-    found += ring_of_class(buckets, gx, gy, radius, point)
-    return [other for distance, other in sorted(found)[:count]]
-
-
-def try_swap(a, b):
-    """Swaps a and b if that shortens the wire; returns the gain."""
-    nets = set(pins_of[a].values()) | set(pins_of[b].values())
-    before = sum(hpwl(net_id) for net_id in nets)
-    swap(a, b)
-    after = sum(hpwl(net_id) for net_id in nets)
-    if after < before:
-        return before - after
-    swap(a, b)
-    return 0
-
-
-# Sites do not move, so each gate's local partners are its 16 nearest gates
-# of the same class, found once
-NEAREST = 16
-partners = {}
-for key, buckets in swap_classes.items():
-    for (gx, gy), members in buckets.items():
-        candidates = [other for bx in (gx - 1, gx, gx + 1) for by in (gy - 1, gy, gy + 1)
-                      for other in buckets.get((bx, by), [])]
-        for a in members:
-            ax, ay = points_of[a]
-            ranked = sorted((abs(points_of[b][0] - ax) + abs(points_of[b][1] - ay), b)
-                            for b in candidates if b != a)
-            partners[a] = [b for distance, b in ranked[:NEAREST]]
-
-wire_before = sum(hpwl(net_id) for net_id in owners_of)
-wire_now = wire_before
-swaps = 0
-sweeps = 0
-for outer in range(4):
-    # Global swaps: each gate tries the 8 gates of its class nearest to the
-    # middle of its nets, then local swaps until none helps
-    for sweep in range(6):
-        sweep_swaps = 0
-        for a in sorted(swappable):
-            point = target(a)
-            if abs(point[0] - points_of[a][0]) + abs(point[1] - points_of[a][1]) < grid // 2:
-                continue
-            for b in nearest_of_class(class_of[a], point, 8):
-                if b == a:
-                    continue
-                gain = try_swap(a, b)
-                if gain:
-                    sweep_swaps += 1
-                    wire_now -= gain
-                    break
-        swaps += sweep_swaps
-        sweeps += 1
-        print(f"patch: global swap sweep {outer + 1}.{sweep + 1}: {sweep_swaps} swaps, "
-              f"{wire_now / block.getDbUnitsPerMicron():.0f} um")
-        if sweep_swaps == 0:
-            break
-    for sweep in range(20):
-        sweep_swaps = 0
-        for a in sorted(partners):
-            for b in partners[a]:
-                gain = try_swap(a, b)
-                if gain:
-                    sweep_swaps += 1
-                    wire_now -= gain
-        swaps += sweep_swaps
-        sweeps += 1
-        print(f"patch: local swap sweep {outer + 1}.{sweep + 1}: {sweep_swaps} swaps, "
-              f"{wire_now / block.getDbUnitsPerMicron():.0f} um")
-        if sweep_swaps == 0:
-            break
-    # The gates to be placed move to the middle of their nets
-    for step in range(4):
-        for c in sorted(floating):
-            points_of[c] = target(c)
-    wire_now = sum(hpwl(net_id) for net_id in owners_of)
-    print(f"patch: placed gates moved, {wire_now / block.getDbUnitsPerMicron():.0f} um")
-wire_after = wire_now
-
-for c, inst in floating.items():
-    box = inst.getBBox()
-    inst.setLocation(points_of[c][0] - (box.xMax() - box.xMin()) // 2,
-                     points_of[c][1] - (box.yMax() - box.yMin()) // 2)
-
-nets_by_id = {}
-for inst in swappable.values():
-    for term in signal_terms(inst):
-        if term.getNet() is not None:
-            nets_by_id[term.getNet().getId()] = term.getNet()
-for inst_id, inst in swappable.items():
-    for term in signal_terms(inst):
-        wanted = nets_by_id[pins_of[inst_id][term.getMTerm().getName()]]
-        if term.getNet() is None or term.getNet().getId() != wanted.getId():
-            term.disconnect()
-            term.connect(wanted)
-
-removed = []
+dead_gates = []
 for inst in dead:
-    if inst.getId() in taken_dead:
-        continue
-    removed.append((inst.getName(), inst.getMaster().getName()))
+    dead_gates.append((inst.getName(), inst.getMaster(), inst.getLocation(), inst.getOrient(),
+                       centre(inst), signal_pins(inst.getMaster())))
     odb.dbInst_destroy(inst)
 
 # Nets that lost their last pin
@@ -838,28 +555,16 @@ for net in list(block.getNets()):
     if not net.getITerms() and not net.getBTerms() and not net.isSpecial():
         odb.dbNet_destroy(net)
 
-report(f"  gates reused         {sum(reused_gates.values())} by structure, "
-       f"{simulated_reuse[0]} by simulated value")
-report(f"  cells created        {len(created_insts)} ({len(added_cells)} flops, "
-       f"{len(created_insts) - len(added_cells)} gates; {gate_counter[0]} gates copied)")
-report(f"  gates reconnected    {len(reconnected)} dead start gates took copied gates' "
-       f"connections in place: " + ", ".join(f"{f} {c}" for f, c in sorted(reconnected_by_function.items())))
-unit = block.getDbUnitsPerMicron()
-report(f"  pairwise swaps       {swaps} in {sweeps} sweeps: half-perimeter wire of the nets of the "
-       f"taken-over gates {wire_before / unit:.0f} um before, {wire_after / unit:.0f} um after")
-report(f"  start cells removed  {len(removed)}")
-for name, master in sorted(removed):
-    report(f"    {name} ({master})")
-
-created_by_master = collections.Counter(inst.getMaster().getName() for inst in created_insts)
-report("  created masters      " + ", ".join(f"{m} {c}" for m, c in sorted(created_by_master.items())))
-
 # ----------------------------------------------------------------------------
 # Placement in free sites
 # ----------------------------------------------------------------------------
 
-# Fill is taken out and put back after routing. Every start cell is locked,
-# so only the new cells are legalised.
+# Fill is taken out and put back after routing. Every start cell is locked.
+# The copied gates are placed by global placement around the locked cells, at
+# the floorplan's target density; the new flops stay beside their loads, as
+# guessed above. Detailed placement then legalises the new cells alone.
+PLACE_DENSITY = 0.60
+
 design.evalTclString("remove_fillers")
 created_ids = {inst.getId() for inst in created_insts}
 locked = []
@@ -868,10 +573,86 @@ for inst in block.getInsts():
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
 
+gates = [inst for inst in created_insts if not SEQUENTIAL.match(inst.getMaster().getName())]
+for inst in created_insts:
+    if SEQUENTIAL.match(inst.getMaster().getName()):
+        inst.setPlacementStatus("LOCKED")
+design.evalTclString(f"global_placement -density {PLACE_DENSITY}")
+for inst in created_insts:
+    inst.setPlacementStatus("PLACED")
+
+# A copied gate whose global place lies within TAKEOVER_RADIUS of a dead gate
+# of the same function and pins takes that gate over: the start cell comes
+# back in its own site, size and orientation, with the copied gate's
+# connections, and the copied cell is dropped. Nearest pairs go first, one
+# gate each. Such start cells stay in the layout (and out of the frozen
+# table); the dead gates left over are the start cells removed.
+TAKEOVER_RADIUS = 2.0
+unit = block.getDbUnitsPerMicron()
+radius = int(TAKEOVER_RADIUS * unit)
+dead_by_kind = collections.defaultdict(lambda: collections.defaultdict(list))
+for index, (name, master, location, orient, point, pins) in enumerate(dead_gates):
+    dead_by_kind[(base_function(master.getName()), pins)][grid_key(point, radius)].append(index)
+
+pairs = []
+for inst in gates:
+    kind = (base_function(inst.getMaster().getName()), signal_pins(inst.getMaster()))
+    if kind not in dead_by_kind:
+        continue
+    point = centre(inst)
+    gx, gy = grid_key(point, radius)
+    for bx in (gx - 1, gx, gx + 1):
+        for by in (gy - 1, gy, gy + 1):
+            for index in dead_by_kind[kind].get((bx, by), []):
+                other = dead_gates[index][4]
+                distance = abs(other[0] - point[0]) + abs(other[1] - point[1])
+                if distance <= radius:
+                    pairs.append((distance, inst.getId(), index, inst))
+
+reconnected = []
+reconnected_by_function = collections.Counter()
+taken_gates, taken_dead = set(), set()
+for distance, inst_id, index, inst in sorted(pairs, key=lambda pair: pair[:3]):
+    if inst_id in taken_gates or index in taken_dead:
+        continue
+    taken_gates.add(inst_id)
+    taken_dead.add(index)
+    name, master, location, orient, point, pins = dead_gates[index]
+    start_cell = odb.dbInst_create(block, master, name)
+    if start_cell is None:
+        fail(f"dead start gate {name} could not be put back")
+    start_cell.setOrient(orient)
+    start_cell.setLocation(*location)
+    start_cell.setPlacementStatus("LOCKED")
+    locked.append(start_cell)
+    for term in signal_terms(inst):
+        if term.getNet() is not None:
+            start_cell.findITerm(term.getMTerm().getName()).connect(term.getNet())
+    odb.dbInst_destroy(inst)
+    reconnected.append(start_cell)
+    reconnected_by_function[base_function(master.getName())] += 1
+created_insts = [inst for inst in created_insts if inst.getId() not in taken_gates]
+removed = sorted((name, master.getName()) for index, (name, master, location, orient, point, pins)
+                 in enumerate(dead_gates) if index not in taken_dead)
+
 design.evalTclString("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
 design.evalTclString("check_placement -verbose")
+
+report(f"  gates reused         {sum(reused_gates.values())} by structure, "
+       f"{simulated_reuse[0]} by simulated value")
+report(f"  cells created        {len(created_insts)} ({len(added_cells)} flops, "
+       f"{len(created_insts) - len(added_cells)} gates; {gate_counter[0]} gates copied)")
+report(f"  gates reconnected    {len(reconnected)} dead start gates took over copied gates within "
+       f"{TAKEOVER_RADIUS} um of their global place: "
+       + ", ".join(f"{f} {c}" for f, c in sorted(reconnected_by_function.items())))
+report(f"  start cells removed  {len(removed)}")
+for name, master in removed:
+    report(f"    {name} ({master})")
+
+created_by_master = collections.Counter(inst.getMaster().getName() for inst in created_insts)
+report("  created masters      " + ", ".join(f"{m} {c}" for m, c in sorted(created_by_master.items())))
 
 
 # ----------------------------------------------------------------------------
