@@ -171,9 +171,11 @@ patch-route: patch-repair
 include $(PROJECT_ROOT)/eco/timing.mk
 
 PATCH_PARASITICS := $(BUILD)/signoff/patch-input/parasitics
+PATCH_ROUND1     := $(PATCH_DIR)/round1
+PATCH_PARASITICS_ROUND1 := $(BUILD)/signoff/patch-round1/parasitics
 PATCH_FINAL      := $(PATCH_DIR)/final
 
-.PHONY: patch-parasitics patch-timing patch-timing-hash timing-hash
+.PHONY: patch-parasitics patch-round1 patch-parasitics-round1 patch-timing patch-timing-hash timing-hash
 
 patch-parasitics: patch-route
 	$(call run_stage,patch-parasitics,$(PATCH_ROUTE_HASH),\
@@ -190,15 +192,39 @@ PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
     TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
     TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN)
 
-patch-timing: patch-parasitics
-	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS)
-	cp $(FLOW_WORK)/patch_timing.odb $(PATCH_FINAL).odb
-	cp $(FLOW_WORK)/patch_timing.gds $(PATCH_FINAL).gds
-	cp $(FLOW_WORK)/patch_timing.v $(PATCH_FINAL).v
+# The round times the nets that it changes on placement estimates, and their
+# routes can take more: on the patch that copies the parity cones, the first
+# round read +8.6 ps of setup at SS before its route and -35.9 ps after it
+# (the bank port's address paths, in the copied cones). A second round on
+# the first one's layout, with that layout's own sign-off parasitics, repairs
+# what the route took. timing.mk names its stamp 'timing', so each round
+# keeps its stamp in a folder of its own.
+PATCH_TIMING_VARS_ROUND2 := TIMING_VARIANT=patch_timing2 \
+    TIMING_INPUT_ODB=$(abspath $(PATCH_ROUND1).odb) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
+    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS_ROUND1)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+    STAMPS=$(abspath $(PATCH_DIR))/stamps-round2
 
-# The hash of the round's inputs as they are now, for the hand-off manifest
+patch-round1: patch-parasitics
+	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS)
+	cp $(FLOW_WORK)/patch_timing.odb $(PATCH_ROUND1).odb
+	cp $(FLOW_WORK)/patch_timing.gds $(PATCH_ROUND1).gds
+	cp $(FLOW_WORK)/patch_timing.v $(PATCH_ROUND1).v
+
+patch-parasitics-round1: patch-round1
+	$(call run_stage,patch-parasitics-round1,$(call content_hash,$(PATCH_ROUND1).odb,$(PATCH_ROUTE_HASH)),\
+	    $(PATCH_SIGNOFF) -D layout=round1 --only parasitics --out $(BUILD)/signoff/patch-round1,\
+	    test -s $(PATCH_PARASITICS_ROUND1)/SS.spef && test -s $(PATCH_PARASITICS_ROUND1)/FF.spef)
+
+patch-timing: patch-parasitics-round1
+	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS_ROUND2)
+	cp $(FLOW_WORK)/patch_timing2.odb $(PATCH_FINAL).odb
+	cp $(FLOW_WORK)/patch_timing2.gds $(PATCH_FINAL).gds
+	cp $(FLOW_WORK)/patch_timing2.v $(PATCH_FINAL).v
+
+# The hash of the last round's inputs as they are now, for the hand-off
+# manifest
 patch-timing-hash:
-	@$(MAKE) -s --no-print-directory timing-hash $(PATCH_TIMING_VARS)
+	@$(MAKE) -s --no-print-directory timing-hash $(PATCH_TIMING_VARS_ROUND2)
 
 timing-hash:
 	@echo $(TIMING_HASH)
