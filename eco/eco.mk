@@ -233,10 +233,17 @@ timing-hash:
 # Sign-off of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: patch-signoff patch-targets patch-scan-shift patch-points patch-frozen-table patch-undecided-cones
+.PHONY: patch-signoff patch-targets patch-scan-shift patch-points patch-moved-cells patch-frozen-table patch-undecided-cones
 
-# The frozen table is generated from the patch report and the cells that the
-# timing round moved (eco/moved.txt), and committed.
+# The frozen table is generated from the patch report, the report of the
+# repair before routing and the start cells that the timing rounds moved or
+# removed (eco/moved.txt, generated from the start and final layouts), and
+# committed.
+patch-moved-cells:
+	openroad -python -exit eco/moved_cells.py --start $(PATCH_START)/eco.odb --final $(PATCH_FINAL).odb \
+	    --patch-report $(PATCH_DIR)/cells/patch.rpt --repair-report $(PATCH_DIR)/repair/patch_repair.rpt \
+	    --out eco/moved.txt
+
 patch-frozen-table:
 	$(PYTHON) eco/frozen_table.py --patch-report $(PATCH_DIR)/cells/patch.rpt \
 	    --repair-report $(PATCH_DIR)/repair/patch_repair.rpt \
