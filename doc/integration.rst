@@ -124,9 +124,14 @@ flops on the clock trees, and whose timing round added 179 cells, resized 4 and
 moved one flop of the lookup pipeline by one site. Its sign-off ended SIGNOFF
 OPEN with equiv undecided (run record "Release 1.1"). The patch that the
 project now builds also takes the ways' parity and address cones in the
-structure of the resynthesized netlist (5,023 start gates reconnected in place,
-223 removed, 109 upsized and moved); pins, pin order, outline and macro
-placement stay release 1.0's, but its routed figures are not yet measured.
+structure of the resynthesized netlist, placed by global placement (1,888
+start gates removed, 3,358 reconnected in their sites, 21 start cells moved by
+its repair before routing and 17 moved or removed by its two timing rounds).
+It routes clean, and the frozen check passed on it (pins, pin order, outline,
+placement with those exceptions, clock tree), so pins, pin order, outline and
+macro placement stay release 1.0's; its layout misses setup at func SS by
+14.9 ps (run record "Release 1.1, the error-log ECO", section "Sign-off of the
+placed patch"), and its scan chains and views are not yet rebuilt.
 The other figures in these notes were measured on release 1.0's layout.
 Release 1.1's layout is not signed off, and the chip should be built around
 release 1.0 until it is.

@@ -29,9 +29,12 @@ cones of new and changed registers, and whose sign-off ended SIGNOFF OPEN on
 equiv. From commit c63c762 on, the patch also takes the resynthesized
 structure of the parity cones that equiv left undecided, and from commit
 f224713 on it is repaired at the slow corner before routing (section "The
-parity cones in the new structure"); ``make signoff`` builds that patch. On the
-unrouted, repaired patch equiv passes; its routing, timing round and whole
-sign-off had not ended when this record was written.
+parity cones in the new structure"). That patch did not route; from commit
+7868693 on the copied cones are placed by global placement, and from commit
+9cc4a7a on two timing rounds follow the route (sections "Global placement of
+the copied cones" to "Sign-off of the placed patch"); ``make signoff`` builds
+that patch. It routes clean and passes equiv and frozen, and misses setup at
+func SS by 14.9 ps; its whole sign-off run has not been made.
 
 Start
 -----
@@ -404,6 +407,213 @@ read setup -536.5 ps before repair, which made routing an unrepaired patch
 pointless. A route of that next patch was stopped after 20 minutes for the
 same reason.
 
+Global placement of the copied cones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit 7868693 on, eco/patch_cells.py places the copied cones instead of
+laying them on the dead gates' sites. The dead start gates leave the layout
+first, so their sites are free. The copied gates are then placed by global
+placement (``global_placement -density 0.60``, the floorplan's target density)
+around every start cell, which stays locked, while the new flops stay beside
+their loads as before. A copied gate whose global place lies within 2 um of a
+dead gate of the same function and pins then takes that start cell over: the
+cell comes back with its own name, site, size and orientation and the copied
+gate's connections, nearest pairs first, one gate each. Detailed placement
+then legalizes the new cells alone. The takeover and the pairwise swaps of
+the commits before are gone.
+
+Three placements of the same start and copy were compared before any route
+(scratch runs at 4 threads; the HPWL is the block's, summed as above):
+
+==========================  ========  ===========  =============  =================================
+Placement                   HPWL      Taken over   Start gates    Repair before routing at SS
+                            (mm)                   removed
+==========================  ========  ===========  =============  =================================
+takeover and swaps          337.8     5,023        223            +8.2 ps; 293 added, 340 resized,
+(commit f224713)                                                  109 start cells moved
+global placement only       305.4     0            5,246          +8.9 ps; 166 added, 95 resized,
+                                                                  19 start cells moved
+the same, takeover 1 um     305.7     2,752        2,494          +8.9 ps; 165 added, 75 resized,
+                                                                  15 start cells moved
+the same, takeover 2 um     306.4     3,341        1,905          +8.9 ps; 170 added, 160 resized,
+                                                                  20 start cells moved
+==========================  ========  ===========  =============  =================================
+
+A detailed route of the placement without takeover (eco/route.tcl on a scratch
+copy) left 14,142 violations after its first pass, against 22,862 for the
+patch of commit f224713 and 14,431 for release 1.0's full route, and 5,533 at
+80 % of iteration 1; it was stopped there to free the machine for the stage
+run below. The takeover within 2 um costs 1 mm of HPWL and keeps 3,341 start
+cells out of the frozen table, so the patch takes it.
+
+The stage runs (``make patch-route THREADS=8``, commit 7868693) gave::
+
+    cells created        3086 (98 flops, 2988 gates; 6346 gates copied)
+    gates reconnected    3358 dead start gates took over copied gates within 2.0 um
+                         of their global place
+    start cells removed  1888
+    nets to route        14649
+
+    Slew and setup repair at SS, before routing
+      WC   setup WNS 6.3   setup TNS 0.0   ends 0
+    Cells: 182 added, 106 resized, 9 patch cells moved, 21 start cells moved
+
+(HPWL 306.5 mm at 8 threads). Global routing found 9,690 nets without wires
+(42 split on their own pins) and routed them with no overflow in 119.6 mm of
+guides (160.4 mm for the patch of commit f224713). The detailed route went from
+14,801 violations after its first pass to 3,019, 2,401, 250, 37, 7, 7 and 0,
+with 374.4 mm of wire in the block (412 mm for the patch of commit f224713,
+361 mm for the patch of section "Patch"), no net over the antenna ratio, in
+4,379 s, of which about the first 20 minutes shared the machine with the
+scratch route above.
+
+Timing rounds of the placed patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round (eco/timing.tcl, setup margin 8 ps, hold margin 10 ps, 8 threads)
+on the routed patch of commit 7868693, on sign-off's parasitics of that
+layout, each corner in a session of its own (ps, flow mode with ``scan_en``
+free):
+
+==  ===================================  ======  ==========  ==========
+#   Session, first round                 Corner  Setup WNS   Hold WNS
+==  ===================================  ======  ==========  ==========
+1   input                                SS      -83.6       -26.8
+2   input                                FF      +215.0      -22.2
+3   slew and setup repair                SS      +8.6        -26.8
+4   hold repair                          FF      +213.4      +10.0
+5   setup check                          SS      +8.6        +10.1
+6   hold check                           FF      +213.4      +9.1
+7   result, fresh extraction             SS      -35.9       +9.9
+8   result, fresh extraction             FF      +217.1      +9.3
+==  ===================================  ======  ==========  ==========
+
+The setup misses at the input were the bank port's address registers
+(``u_engine.u_window.first[53]`` to ``u_bank_port.address1[3]``, -83.6 ps,
+53 endpoints), in the copied address cone; the hold misses were the new scan
+hops into and out of the error log's row registers, as in the first patch.
+The round added 243 cells, removed 1, resized 121 and moved 19, and rerouted
+538 nets with changed pins and 48 split nets to 0 violations and 0 antenna
+nets in 3,498 s. Its fresh extraction read setup -35.9 ps at SS on the same
+address registers (``u_engine.u_window.state[2]`` to
+``u_bank_port.address1[4]``, 13 endpoints), 44.5 ps below its own setup
+check, which timed the 524 changed nets on placement estimates: the routes of
+the nets that the round changed took that much more on these paths. The stage
+``patch-timing`` therefore became two rounds (commit 9cc4a7a): the first as
+before (``patch-round1``, build/patch/round1), then sign-off's parasitics of
+its layout (``patch-parasitics-round1``) and a second round on them, whose
+layout is release 1.1's.
+
+==  ===================================  ======  ==========  ==========
+#   Session, second round                Corner  Setup WNS   Hold WNS
+==  ===================================  ======  ==========  ==========
+1   input                                SS      -35.9       +9.9
+2   input                                FF      +217.1      +9.3
+3   slew and setup repair                SS      +8.5        +9.9
+4   hold repair                          FF      +215.2      +10.0
+5   setup check                          SS      +8.6        +9.9
+6   hold check                           FF      +215.2      +9.3
+7   result, fresh extraction             SS      -14.9       +10.1
+8   result, fresh extraction             FF      +215.7      +9.2
+==  ===================================  ======  ==========  ==========
+
+The second round added 5 cells, resized 23 and moved 6, and rerouted 50 nets
+with changed pins and 41 split nets to 0 violations in 2,798 s. Its fresh
+extraction again read less than its setup check: -14.9 ps at SS, 13
+endpoints, from ``u_engine.u_window.state[19]`` into the bank port's chip
+enable, write enable and address registers (``u_bank_port.chip_enable[4]``,
+-14.9 ps). Hold stayed at +9.2 ps at FF. This is release 1.1's current
+layout, and it misses setup at SS.
+
+A path report of the worst path (``state[19]`` to ``chip_enable[4]``, func
+mode, eco/session.tcl report task) reads +17.5 ps on the layout of the
+second round's hold step with the first round's SPEF and placement estimates
+for the changed nets, as the round's setup check timed it, and -14.9 ps on
+the second round's layout with its fresh extraction. Of the 32.4 ps, 4.3 ps
+are the launching flop's clock and 28 ps lie in its first two nets: the
+flop's output net (13 loads, 13.2 fF estimated, 15.7 fF extracted) and the
+inverter net after it (19 loads, 15.1 and 17.7 fF, slew 80 and 102 ps); every
+later stage is within 0.7 ps. The first round upsized that flop from SDFHx1
+(SL) to SDFHx2 (L) and moved it 4 um, so both nets count as changed and are
+timed on placement estimates, which read these crowded high-fanout nets 15 to
+20 % low. The same holds for ten more window state flops that the first round
+resized and moved (eco/moved.txt). A round that may not resize flops was
+started to test whether it avoids that; see "Open".
+
+Sign-off of the placed patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round's layout (build/patch/final, commit c9857f5 with the frozen
+table of eco/moved.txt) went through every check of the sign-off run but the
+function runs:
+
+::
+
+    signoff run signoff/atikokan_cat_eco.toml -j 8 --only lock,design,size,equiv,rtl,
+        structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,
+        lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+        rebuilt,levels,goals,faults --out build/signoff/patch-partial
+
+bench, coverage, mutants and gatesim were left out to save 70 minutes and more.
+The RTL and bench are those of their last passing runs (bench and coverage
+pass in each run of the test command, the last on a fresh clone of commit
+11007b1; mutants in the whole sign-off of commit b60f25c), but gatesim has not
+been run on this layout; it passed (24 of 24) on the repaired placement of
+commit f224713. The run gave::
+
+    PASS  structure    7 of 7          PASS  equiv        6 of 6, 102 s
+    PASS  macros       11 of 11        PASS  crossings    2 of 2
+    PASS  parasitics   3 of 3          PASS  electrical   13 of 13
+    FAIL  slack        35 of 36
+          fail setup/func/SS: -0.014948 ns (at least 0),
+          u_engine.u_window.state[19]$_SDFF_PP0_/QN to u_bank_port.chip_enable[4]$_SDFF_PP0_/D;
+          13 of 15248 endpoints miss, by 0.08694 ns in all
+    PASS  corners      11 of 11        PASS  frozen       6 of 6 (1,926 placement changes allowed)
+    PASS  lvs          7 of 7          PASS  rtl          7 of 7
+    PASS  clocks       16 of 16        PASS  sdc          21 of 21
+    PASS  routing      6 of 6          PASS  placement    4 of 4
+    PASS  drc          3 of 3, 1231 s  PASS  power        4 of 4
+    PASS  ir           2 of 2          PASS  grid, size, design, lock, exceptions, constrained
+    ERROR goals        2 of 6: the four bench figures (lookup rate, latency,
+                       lost lookups) were not measured, since the bench was left out;
+                       die area passed
+    N/A   antenna, rebuilt, levels, faults
+    SIGNOFF FAIL atikokan_cat_eco (not signed off): 23 passed; failed: slack, goals
+    figures: cell_area_um2=5894.1 wire_length_um=3.7488e+05 power_mw=40.48
+             setup_slack_ns=-0.014948 hold_slack_ns=0.009206
+    frozen figures: cells_added 3516, cells_removed 1889, cells_resized 157,
+                    cells_moved 37, nets_rerouted 16321
+
+The run took 40 minutes at 8 jobs (power the longest, 2,333 s), beside the
+scratch round named under "Open".
+
+Worst slack per mode and corner in that run (ps), against release 1.0 (run
+closure) and the patch of commit b60f25c (run release-1.1-round8):
+
+======  ======  ==========  ==========  ===============  ===============
+Mode    Corner  Setup       Hold        Setup, b60f25c   Setup, 1.0
+======  ======  ==========  ==========  ===============  ===============
+func    SS      -14.9       +10.1       +9.3             +6.0
+func    TT      +153.5      +12.3       see "Sign-off"   see closure
+func    FF      +215.7      +9.2        see "Sign-off"   see closure
+shift   SS      +5,755.8    +10.1       see "Sign-off"   see closure
+shift   TT      +5,822.2    +12.3       see "Sign-off"   see closure
+shift   FF      +5,859.7    +9.2        see "Sign-off"   see closure
+======  ======  ==========  ==========  ===============  ===============
+
+Hold at FF reads +9.2 ps, above release 1.0's +2.0 ps; setup at func SS reads
+-14.9 ps, 20.9 ps below release 1.0's +6.0 ps, on the bank port's registers in
+the copied cones (previous subsection).
+
+.. image:: pictures/patch-placed-marked-small.png
+
+The picture shows that layout (``make patch-picture``; full size in
+runs/pictures/patch-placed-marked.png) with the 3,516 cells that the patch,
+its repair and its rounds added and the 4,768 start cells whose connections
+changed drawn in yellow. The copied cones lie in the channels between the way
+macros and in three clusters of the north band, where the parity trees of
+release 1.0 lay.
+
 New paths
 ---------
 
@@ -543,18 +753,32 @@ Open
 * Release 1.1 has no SIGNOFF PASS. The last whole sign-off run (section
   "Sign-off", the patch of commit b60f25c) ended SIGNOFF OPEN with equiv
   undecided on 1,197 points. The patch that ``make signoff`` now builds takes
-  those cones in the new structure, and equiv passes on it before routing
-  (section "The parity cones in the new structure"), so the pending row
-  'tool:' was removed: the fault lay in the layout's structure, not in the
-  command. Its routing, timing round, whole sign-off, ``make handoff`` and
-  ``signoff run --release`` remain to be run, and a failed equiv would now fail
-  the sign-off. ``make patch-points``, which stood in for equiv, is no longer
-  part of ``make signoff``.
-* The frozen table of the current patch names 223 removed gates and 109 start
-  cells that the repair before routing upsized and moved, one by one; the
-  repair could keep them in place only by not upsizing start cells.
-* The 5,023 start gates that the patch took over keep their sites and sizes
-  but not their connections. The frozen check allows that (it keeps
+  those cones in the new structure and places them by global placement; equiv
+  passes on its routed layout (section "Sign-off of the placed patch"), so
+  the pending row 'tool:' was removed: the fault lay in the layout's
+  structure, not in the command. ``make patch-points``, which stood in for
+  equiv, is no longer part of ``make signoff``.
+* That layout misses setup at func SS by 14.9 ps (13 endpoints of the bank
+  port, from the window state flops), after two timing rounds whose setup
+  checks read +8.6 ps: the nets that a round changes are timed on placement
+  estimates, which read the crowded high-fanout nets of the upsized and moved
+  state flops 15 to 20 % low. Untried or unfinished: a round that may not
+  resize flops (started on the routed patch of commit 7868693 as a scratch
+  run, ``LAYOUT_DONT_USE`` with SDFH* added; its setup check read +8.3 ps, and
+  its route had not ended when this record was written), a larger setup
+  margin in the rounds, and a third round.
+* The whole sign-off run with ``--record`` (with gatesim, bench, coverage and
+  mutants on this layout), ``make handoff`` and ``signoff run --release``
+  remain to be run on a layout that meets setup, and with them the scan chain
+  lengths and worst new paths of this patch.
+* The frozen table of the current patch names 1,888 removed gates, 21 start
+  cells that the repair before routing upsized and moved, and 17 start cells
+  that the rounds moved or removed, one by one. The removed gates are the
+  parity cones of release 1.0 that the resynthesized structure replaces; a
+  shorter list would need a patch that keeps those trees, which equiv could
+  not prove.
+* The 3,358 start gates that copied gates took over keep their sites and
+  sizes but not their connections. The frozen check allows that (it keeps
   placement, not the netlist), and the record says it here.
 * Six mutants change no port value (section "Mutants"). The default draw of
   the sign-off run passed, with one survivor noted in the update engine's

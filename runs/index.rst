@@ -27,6 +27,8 @@ release-1.1             GDS, patch  +5.7      0         +8.7       0         not
 release-1.1-round8      GDS, patch  +9.3      0         +8.7       0         pass      5,749.5         34,764
 restructure-placed      placement   -536.5    -137,641  n/a        n/a       n/a       not recorded    not recorded
 restructure-repaired    placement   +8.2      0         n/a        0         n/a       not recorded    35,745
+restructure-global      placement   +6.3      0         n/a        0         n/a       not recorded    not recorded
+restructure-round2      GDS, patch  -14.9     -86.9     +9.2       0         pass      not recorded    not recorded
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -62,6 +64,12 @@ repair at SS, timed on the placement with the SPEF of an earlier layout for the
 nets it shares and placement estimates for the others; overflow is that of its
 global route (run record eco-1.1.rst, section "The parity cones in the new
 structure"). Its cells are counted as the release-1.1-first row counts them.
+restructure-global is the same copy placed by global placement (commit
+7868693), after its repair at SS, timed as restructure-repaired; restructure-round2
+is its layout after two timing rounds, in a sign-off run of every check but
+the function runs (run record eco-1.1.rst, section "Sign-off of the placed
+patch"), which failed setup at func SS, and goals on the bench figures that
+it did not measure.
 Cells and area are standard cells without taps, fill and decap. The
 release-1.1 rows count them as the closure row does (34,256 cells and
 5,677.0 um2 in release 1.0), the release-1.1-first row in a way that gave 34,254

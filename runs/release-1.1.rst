@@ -2,10 +2,13 @@ Release 1.1
 ===========
 
 This record is of the release run of the patch that kept release 1.0's parity
-trees (commit b60f25c). The patch that the project builds from commit f224713
-on also copies those trees from the resynthesized netlist and is repaired
-before routing; its release run has not yet been made (run record "Release
-1.1, the error-log ECO", section "The parity cones in the new structure").
+trees (commit b60f25c). The patch that the project builds from commit 7868693
+on also copies those trees from the resynthesized netlist, places them by
+global placement, is repaired before routing and goes through two timing
+rounds (from commit 9cc4a7a); its layout misses setup at func SS by 14.9 ps, so
+its release run has not been made (run record "Release 1.1, the error-log
+ECO", sections "The parity cones in the new structure" to "Sign-off of the
+placed patch").
 
 Release 1.1 is release 1.0's layout with the error log ``ERR_LOG`` patched in
 (run record "Release 1.1, the error-log ECO"). Its release run was
