@@ -762,11 +762,16 @@ Open
   port, from the window state flops), after two timing rounds whose setup
   checks read +8.6 ps: the nets that a round changes are timed on placement
   estimates, which read the crowded high-fanout nets of the upsized and moved
-  state flops 15 to 20 % low. Untried or unfinished: a round that may not
-  resize flops (started on the routed patch of commit 7868693 as a scratch
-  run, ``LAYOUT_DONT_USE`` with SDFH* added; its setup check read +8.3 ps, and
-  its route had not ended when this record was written), a larger setup
-  margin in the rounds, and a third round.
+  state flops 15 to 20 % low. A first round that may not resize flops (a
+  scratch run of ``make timing`` on the routed patch of commit 7868693 with
+  SDFH* added to ``LAYOUT_DONT_USE``, its stamp kept apart, not committed)
+  added 296 cells, resized 121 and moved 14; its setup check read +8.3 ps and
+  its fresh extraction -8.6 ps at SS on 2 endpoints
+  (``u_engine.u_window.state[21]`` to ``u_bank_port.write_enable[0]``; TNS
+  -13.4 ps), against -35.9 ps for the first round that resized the flops,
+  with hold at FF +3.8 ps (``u_bank_port.data_e1[33]`` into a way macro's
+  ``wd_in``), in 3,323 s. A second round after it, a larger setup margin,
+  and keeping the start flops' sizes in the rounds are the next runs.
 * The whole sign-off run with ``--record`` (with gatesim, bench, coverage and
   mutants on this layout), ``make handoff`` and ``signoff run --release``
   remain to be run on a layout that meets setup, and with them the scan chain
