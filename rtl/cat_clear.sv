@@ -20,35 +20,42 @@ module cat_clear (
 );
 
     logic requested;
+    logic pending;
     logic request_seen;
     logic request_event;
     logic start;
     logic requested_next;
+    logic pending_next;
     logic running_next;
 
     // ----------------------------------------------------------------------------
     // Sequence
     // ----------------------------------------------------------------------------
 
-    // A request is taken only while no clear is pending, so one that arrives
-    // during a clear starts another once the first has ended.
+    // A request that arrives while a clear is requested or running waits in
+    // pending and is requested once that clear has ended. busy covers the
+    // waiting request, so cmd_ready and STATUS[0] do not change between the
+    // two clears.
     assign request_event  = (clear_request_toggle != request_seen) && !core_reset && !axi_reset;
     assign start          = requested && window_empty;
-    assign requested_next = (requested && !window_empty) || (!requested && !running && request_event);
+    assign requested_next = (requested && !window_empty) || (!requested && !running && (request_event || pending));
+    assign pending_next   = (requested || running) && (pending || request_event);
     assign running_next   = start || (running && row != 8'd255);
-    assign busy           = requested || running;
-    assign busy_next      = requested_next || running_next;
+    assign busy           = requested || pending || running;
+    assign busy_next      = requested_next || pending_next || running_next;
 
     // The core reset leaves the sequencer running from row 0 with the tunnel
     // rows included, which is the clear that follows every core reset.
     always_ff @(posedge clk) begin
         if (core_reset) begin
             requested <= 1'b0;
+            pending   <= 1'b0;
             running   <= 1'b1;
             tunnel    <= 1'b1;
             row       <= 8'd0;
         end else begin
             requested <= requested_next;
+            pending   <= pending_next;
             running   <= running_next;
             tunnel    <= tunnel && running_next;
             row       <= running ? row + 8'd1 : 8'd0;
@@ -58,7 +65,7 @@ module cat_clear (
     always_ff @(posedge clk) begin
         if (core_reset || axi_reset) begin
             request_seen <= 1'b0;
-        end else if (!requested && !running) begin
+        end else begin
             request_seen <= clear_request_toggle;
         end
     end
