@@ -72,7 +72,7 @@ that time. The findings, their fixes and the runs that cover them are listed bel
        reset.
      - high
      - An entry with nothing to commit is released at the commit edge.
-     - bench run test=fail_cmds
+     - bench run test=failing
    * - DR-7
      - ``cmd_ready`` is registered, so a command transfers at the edge where the
        reset is first sampled, into logic being reset. Gating ``cmd_ready`` with

@@ -289,14 +289,19 @@ Address    Name                        Counts
 0x118      ``CNT_CMD_UNCHANGED``       commands that changed nothing (outcomes 8 to 11)
 =========  ==========================  ==================================================================
 
-An event is counted when its result is produced. A lookup counts at its result edge
-(e + 10), together with its error flags. An engine read counts at the command's
-commit, and an indirect read when it completes. ``CNT_HITS`` plus ``CNT_MISSES``
-equals ``CNT_LOOKUPS`` whenever no lookup is in flight. A lookup dropped by a core
-reset is not counted, and the counters restart anyway. A read whose AR transfer
-follows the B response of a counter-clearing write returns a count that starts from
-the clear. The counters are read one at a time, and two reads can straddle an
-event.
+A lookup is counted at its result edge (e + 10), and a command at its commit edge
+(section 3). Every read slot s counts its error flags at edge s + 10, a lookup at
+its result edge, an engine read four edges after its commit, and an indirect table
+read two or three ``clk`` edges after the edge that raises its BVALID.
+``CNT_HITS`` plus ``CNT_MISSES`` equals ``CNT_LOOKUPS`` whenever no lookup is in
+flight. A lookup dropped by a core reset is not counted, and the counters restart
+anyway.
+
+The counter clear reaches the core at the first ``clk`` edge after the AXI edge
+that carries out the write, which is also the edge that raises BVALID. A read
+whose AR transfer follows the B response of a counter-clearing write returns a
+count that starts from the clear. The counters are read one at a time, and two
+reads can straddle an event.
 
 5.2 Error log
 -------------
@@ -377,10 +382,10 @@ OKAY or SLVERR. The kinds of access are listed below.
      - OKAY
 
 For an uncorrectable word a table read returns the data bits as read. Bank and way
-are ignored for tunnel accesses. An access requested while a table clear is running
-waits until the clear has ended. An access that is started while the core is in
-reset, or that a core reset meets, ends with SLVERR and has no further effect on the
-AXI side.
+are ignored for tunnel accesses. An access requested while a table clear is
+requested or running waits until no clear is requested or running. An access that
+is started while the core is in reset, or that a core reset meets, ends with SLVERR
+and has no further effect on the AXI side.
 
 7 Error injection
 =================
@@ -427,12 +432,15 @@ behaviour of each port at those edges under a core reset is listed below.
        256 cycles.
    * - AXI4-Lite
      - Register accesses go on. ``CMD_STATUS``, the counters and ``ERR_LOG`` read
-       0 from the first ``axi_clk`` edge after A + 1 until R. An indirect
-       access outstanding at A, or started while the core is in reset, ends with
-       SLVERR.
-     - An indirect access accepted at the first ``axi_clk`` edge at or after R
-       either ends with SLVERR or runs after the clear. One accepted later runs
-       after the clear.
+       0 from the first ``axi_clk`` edge after A + 1 until R. An indirect access
+       outstanding at A, or accepted while the core is in reset before the first
+       ``axi_clk`` edge at or after R - 1, ends with SLVERR. A write to
+       ``CONTROL``, an ``INJECT`` arm or an ``ERR_LOG`` clear accepted while the
+       core is in reset, before that edge, is lost.
+     - An indirect access accepted at the first ``axi_clk`` edge at or after
+       R - 1, or later, runs after the clear. A write to ``CONTROL``, an
+       ``INJECT`` arm or an ``ERR_LOG`` clear accepted at that edge or later acts
+       after R.
 
 The behaviour under an AXI reset is listed below. The lookup, result and command
 ports are not affected by it.
@@ -446,8 +454,9 @@ ports are not affected by it.
      - At R and after
    * - AXI4-Lite
      - No transfer is accepted. Responses not yet given are dropped, and the
-       registers return to their reset values. An indirect access in flight
-       completes in the core (a tunnel write is written) without a response.
+       registers return to their reset values. An indirect access that the core
+       has started completes there (a tunnel write is written) without a
+       response.
      - A request held valid from R is accepted at the first ``axi_clk`` edge
        after R or later, and answered normally. A write is not accepted until the core has finished an indirect
        access that the reset met.
@@ -498,15 +507,17 @@ Where the order is free, either outcome given is correct.
        Lookups captured during the clear are misses, and those captured after
        ``cmd_ready`` rises see the cleared table.
    * - Table clear request and an indirect access
-     - An access requested during a clear waits until the clear has ended, so a
-       tunnel write answered OKAY after a core reset is not erased by the clear
-       that follows the reset. A requested clear leaves the tunnel table as it
-       is.
+     - An access requested while a table clear is requested or running waits
+       until no clear is requested or running, so a tunnel write answered OKAY
+       after a core reset is not erased by the clear that follows the reset. A
+       requested clear leaves the tunnel table as it is.
    * - Second clear request while ``STATUS[0]`` reads 1
      - One or two clears run (order free).
    * - Seed write and table clear
      - A seed write answered before the ``CONTROL`` write is used by that clear.
-       A seed written while a clear runs takes effect at the next clear.
+       A seed written after the ``CONTROL`` write is used by that clear if it is
+       carried out before the clear's first row, and by the next clear
+       otherwise.
    * - Counter clear and an increment in the same cycle
      - The clear wins and that increment is lost. Counting resumes at the next
        event.
@@ -516,16 +527,15 @@ Where the order is free, either outcome given is correct.
        are accepted meanwhile.
    * - AXI read and write of one register in the same cycle
      - The read returns the old or the new value (order free).
-   * - Clear or counter-clear request in the last ``axi_clk`` cycle before an AXI
-       reset
-     - Carried out once or not at all.
+   * - Clear request, counter clear or ``IND_CTRL`` write in the last
+       ``axi_clk`` cycle before an AXI reset
+     - Carried out once, at its usual edge, or not at all.
    * - ``ERR_LOG`` clear and a new error at the same edge
      - The log is cleared and the new error is logged as the first one after the
        clear (``VALID`` 1, ``OVERFLOW`` 0 unless the slot found more than one word
-       in error). The clear reaches the core at the first ``clk`` edge after the
-       AXI edge that carries out the write, which is also the edge that raises
-       BVALID. An error logged at an earlier edge is erased, and one logged at
-       that edge or later is kept.
+       in error). The clear reaches the core at the edge given for the counter
+       clear in section 5.1. An error logged at an earlier edge is erased, and
+       one logged at that edge or later is kept.
    * - Two or more words in error in one read slot
      - The log takes the most severe word, then the lowest bank, then the lowest
        way, and ``OVERFLOW`` rises. Each error counter whose kind occurs in the

@@ -350,7 +350,9 @@ The owner of an idle slot t is the first of the following:
    (item 3) can take this slot.
 3. Engine read. The oldest accepted command that has not been read, unless blocked
    by the row rule. A command accepted at edge a can be read in slot a + 1 or later.
-   Commands with an invalid opcode or role are read too, and their read is ignored.
+   Commands with an invalid opcode or role are read too, at the hashed rows of
+   their key field, and complete as invalid whatever the words hold. Their eight
+   words pass their errors to the counters and ``ERR_LOG`` like any engine read.
 4. Nothing.
 
 One register of the engine records whether the last read slot went to an indirect
@@ -399,7 +401,7 @@ clean word. The entry is retired at s_w + 5 because the last lookup that reads t
 macros before the write (captured at s_w - 1) makes its window compare in the cycle
 before s_w + 4 and takes the forwarded word in the cycle before s_w + 5.
 
-The window depth is the parameter ``WINDOW_DEPTH`` of ``atikokan_cat`` (default 8,
+The window depth is the parameter ``WINDOW_DEPTH`` of ``atikokan_cat`` (default 12,
 allowed 4 to 12). An entry is held from acceptance to release, so the depth is the
 number of commands in flight. With idle slots back to back an update lives about
 10 cycles (read at a + 1, write at s + 5, release at s_w + 5), and eight entries
@@ -411,8 +413,9 @@ keep a burst of idle slots fully used.
 A lookup reads the tunnel macro at its E7 with the tunnel index of the selected
 entry. An indirect tunnel read or write takes the first cycle whose tunnel stage
 carries no lookup, that is the E7 of a slot without a lookup capture, and waits
-until any running clear has ended. A lookup whose tunnel read follows that cycle
-sees the new descriptor, and one whose tunnel read precedes it sees the old one.
+until any requested or running clear has ended. A lookup whose tunnel read follows
+that cycle sees the new descriptor, and one whose tunnel read precedes it sees the
+old one.
 
 5 Commands
 ==========
@@ -538,12 +541,13 @@ then the lowest way index, where way index 4 x bank + way orders bank 0 before
 bank 1. The stage also notes whether more than one way was in error. At E7 the log
 takes the candidate if it is clear, or if it holds a corrected word and the
 candidate is uncorrectable. Its overflow flag rises when the slot held a word in
-error at another location than the one logged after the slot, which an 11-bit
-compare of bank, row and way decides. A clear toggle from the AXI side, detected
-against a registered copy (section 8.2), empties the log at the edge where it is
-seen, and the error of that edge is then logged as the first one. The log, its
-stage and the row registers are reset by the core reset. The log lives on ``clk``
-and is read by the AXI read multiplexer like the counters.
+error at another location than the one logged after the slot, or when an
+uncorrectable word replaces a logged corrected word at another location. An
+11-bit compare of bank, row and way decides the location. A clear toggle from the
+AXI side, detected against a registered copy (section 8.2), empties the log at the
+edge where it is seen, and the error of that edge is then logged as the first one.
+The log, its stage and the row registers are reset by the core reset. The log
+lives on ``clk`` and is read by the AXI read multiplexer like the counters.
 
 7 Table clear
 =============
@@ -558,9 +562,11 @@ until that clear has ended are misses with both error flags 0.
 A clear requested over AXI (``CONTROL.CLEAR``) clears the bucket table only. The
 core lowers ``cmd_ready``, lets the accepted commands drain until all window
 entries have been released, copies the seeds and then runs the clear.
-``cmd_ready`` rises when the clear has ended, no earlier than 256 cycles after its
-first row. An indirect access requested while a clear is running waits until it
-has ended, so a tunnel write that has been acknowledged is not erased by it.
+``cmd_ready`` rises at edge f + 256, where slot f writes the first row of the
+clear, or of the last clear when further clears were requested meanwhile. An
+indirect access requested while a clear is requested or running waits until no
+clear is requested or running, so a tunnel write that has been acknowledged is not
+erased by it.
 
 8 Clocks, resets and modes
 ==========================
@@ -587,7 +593,7 @@ that crosses between the clocks is therefore a level toggle, detected on the
 receiving side by comparison with a registered copy, and counts once in either
 phase. The toggles are the indirect request, the indirect completion, the clear
 request, the counter clear, the error-log clear and the injection arm. The sender holds the static
-values that go with an event (seeds, address, write data, injection positions)
+values that go with an event (address, write data, injection positions)
 stable from before the toggle until the completion. The testbench runs with
 ``axi_clk`` rising on odd and on even ``clk`` edges.
 
@@ -653,7 +659,7 @@ below.
      - low
    * - Indirect access in flight
      - ends with SLVERR
-     - completes in the core, response dropped
+     - completes in the core once the core has started it, response dropped
    * - Event toggles and copies
      - cleared on both sides
      - cleared on both sides
@@ -661,11 +667,14 @@ below.
 Either reset clears all event toggles and their copies on both sides. The
 receiving side's copy is reset by the sending side's registered reset, the same
 register that resets the toggle, and a difference is not taken as an event while
-that register is set, so a reset creates no crossing event. An indirect access started while the core is in reset also ends with
-SLVERR. After an AXI reset the core finishes a running indirect access (a tunnel
-write is still written) but does not signal its completion. The AXI side accepts
-no write until the core has finished that access, because the next ``IND_CTRL``
-write would replace the request fields that the core is still using.
+that register is set, so a reset creates no crossing event. An indirect access
+accepted while the core is in reset also ends with SLVERR, except one accepted at
+the first ``axi_clk`` edge at or after R - 1, where R is the edge at which
+``rst_n`` is first sampled high. That one is carried out after R and runs after
+the clear. After an AXI reset the core finishes a running indirect access (a
+tunnel write is still written) but does not signal its completion. The AXI side
+accepts no write until the core has finished that access, because the next
+``IND_CTRL`` write would replace the request fields that the core is still using.
 
 8.4 Modes
 ---------
