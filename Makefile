@@ -13,7 +13,7 @@ SIGNOFF     := signoff run signoff/atikokan_cat.toml -j $(THREADS)
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: all ci ci-parts test bench model pytest pytest-ready checks early signoff signoff-1.0 handoff clean
+.PHONY: all ci ci-parts test bench model pytest pytest-ready checks early xcheck signoff signoff-1.0.1 handoff clean
 
 all: place
 
@@ -49,6 +49,10 @@ pytest: place
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
+# Four-state reset check of release 1.0.1's RTL (patch-xcheck for release 1.1)
+xcheck:
+	$(PYTHON) tests/xcheck/run_xcheck.py --work $(BUILD)/xcheck
+
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
@@ -60,7 +64,7 @@ checks: place
 	cmp $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml
 
 # The test command. Its parts run side by side: the two bench runs of sign-off
-# (release 1.0's with mutants, release 1.1's) and the synthesis, floorplan and
+# (release 1.0.1's with mutants, release 1.1's) and the synthesis, floorplan and
 # placement with the checks that need them. Each part's output is printed
 # whole when it ends.
 CI_JOBS ?= 4
@@ -84,7 +88,7 @@ pytest-ready:
 	    echo "signoff: pytest is not installed for $(PYTHON) and could not be installed;" \
 	         "run '$(PYTHON) -m pip install pytest' and try again" >&2; exit 1; }
 
-# The whole sign-off of release 1.1 (eco/eco.mk): release 1.0's layout rebuilt
+# The whole sign-off of release 1.1 (eco/eco.mk): release 1.0.1's layout built
 # as the start, the patch, its timing round, the sign-off run and the
 # project's own checks on it. RECORD=--record adds the run's figures to
 # runs/signoff.csv under the name atikokan_cat_eco.
@@ -92,13 +96,13 @@ RECORD ?=
 
 signoff: patch-signoff
 
-# Release 1.0 as its own commit signs it off: the whole sign-off of the routed
-# block, then the project's own checks on it. Each part runs whatever the one
-# before gave, and any failure fails the target.
-signoff-1.0: pytest-ready eco
+# Release 1.0.1: the whole sign-off of the routed block, then the project's
+# own checks on it. Each part runs whatever the one before gave, and any
+# failure fails the target.
+signoff-1.0.1: pytest-ready eco
 	status=0; \
 	$(SIGNOFF) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory targets-final scan-shift || status=1; \
+	$(MAKE) --no-print-directory targets-final scan-shift xcheck || status=1; \
 	SIGNOFF_STAGES_REQUIRED=1 $(PYTHON) -m pytest -q -rs tests -m signoff_stage || status=1; \
 	exit $$status
 
@@ -107,7 +111,7 @@ signoff-1.0: pytest-ready eco
 # ----------------------------------------------------------------------------
 
 # The views for chip integration, from the saved databases alone: release
-# 1.1's by default, release 1.0's with HANDOFF_STAGE=eco (flow/handoff.mk)
+# 1.0.1's by default, release 1.1's with HANDOFF_STAGE=patch (flow/handoff.mk)
 handoff: handoff-views
 
 clean:

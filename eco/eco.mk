@@ -299,10 +299,12 @@ patch-restructured-groups:
 	$(PYTHON) eco/reports/restructured_groups.py --points $(RESTRUCTURED_POINTS) \
 	    --source "$(RESTRUCTURED_SOURCE)" --out eco/restructured.txt
 
+# The four-state reset check runs on the RTL of both layouts that the target
+# builds, the start's and the patch's.
 patch-signoff: pytest-ready patch-timing
 	status=0; \
 	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory patch-targets patch-scan-shift || status=1; \
+	$(MAKE) --no-print-directory patch-targets patch-scan-shift xcheck patch-xcheck || status=1; \
 	exit $$status
 
 # The patched layout with every logic cell that the patch and its timing round
@@ -347,6 +349,12 @@ patch-new-paths:
 # Release 1.0's testbench, unchanged, on the changed RTL
 patch-bench-1.0: patch-sources
 	$(MAKE) --no-print-directory bench RTL_FILES="$(PATCH_FILES)" BENCH_DIR=$(PATCH_DIR)/bench-1.0
+
+# Four-state reset check of the changed RTL
+.PHONY: patch-xcheck
+
+patch-xcheck: patch-sources
+	$(PYTHON) tests/xcheck/run_xcheck.py --design eco/design.json --work $(PATCH_DIR)/xcheck
 
 # The model's tests in the patched copy
 patch-pytest: patch-sources

@@ -4,13 +4,16 @@
 
 # The views are built from the saved databases alone, so no target here runs
 # a flow stage. HANDOFF_STAGE picks the block:
-#   patch  release 1.1, the patched layout after its timing round (eco/eco.mk),
-#          with the parasitics of its sign-off run
-#   eco    release 1.0, the ECO stage's layout, with the parasitics of its
-#          sign-off run
-#   final  release 1.0's finished block before the ECO stage, with the
+#   eco    release 1.0.1, the ECO stage's layout, with the parasitics of its
+#          sign-off run (the default)
+#   patch  release 1.1, the patched layout after its timing rounds
+#          (eco/eco.mk), with the parasitics of its sign-off run
+#   final  release 1.0.1's finished block before the ECO stage, with the
 #          parasitics that sign-off extracted of it for the ECO round
-HANDOFF_STAGE ?= patch
+# A stage whose sign-off report is not SIGNOFF PASS of its database is
+# handed over only when HANDOFF_STAGE is given on the command line.
+HANDOFF_STAGE ?= eco
+HANDOFF_NAMED := $(filter command line,$(origin HANDOFF_STAGE))
 
 HANDOFF_TOP              := atikokan_cat
 HANDOFF_DIRECTORY        := $(PROJECT_ROOT)/build/handoff
@@ -29,6 +32,11 @@ HANDOFF_SIGNOFF_final    := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
 HANDOFF_SIGNOFF_eco      := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
 HANDOFF_SIGNOFF_patch    := $(PROJECT_ROOT)/signoff/atikokan_cat_eco.toml
 HANDOFF_SIGNOFF          := $(HANDOFF_SIGNOFF_$(HANDOFF_STAGE))
+
+HANDOFF_REPORT_final     := $(PROJECT_ROOT)/build/signoff/eco-input/report.json
+HANDOFF_REPORT_eco       := $(PROJECT_ROOT)/build/signoff/atikokan_cat/report.json
+HANDOFF_REPORT_patch     := $(PROJECT_ROOT)/build/signoff/atikokan_cat_eco/report.json
+HANDOFF_REPORT           := $(HANDOFF_REPORT_$(HANDOFF_STAGE))
 
 HANDOFF_PARASITICS_final := $(ECO_PARASITICS)
 HANDOFF_PARASITICS_eco   := $(PROJECT_ROOT)/build/signoff/atikokan_cat/parasitics
@@ -107,10 +115,11 @@ endef
 handoff-views: handoff-check
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --root $(PROJECT_ROOT) --stage $(HANDOFF_STAGE) \
 	    --stamp $(HANDOFF_STAMP_$(HANDOFF_STAGE)) --inputs-hash $(HANDOFF_HASH_$(HANDOFF_STAGE)) \
-	    --commands $(HANDOFF_WORK) --output $(HANDOFF_DIRECTORY)/MANIFEST.tsv $(HANDOFF_VIEWS)
+	    --commands $(HANDOFF_WORK) --signoff $(HANDOFF_WORK)/signoff.txt \
+	    --output $(HANDOFF_DIRECTORY)/MANIFEST.tsv $(HANDOFF_VIEWS)
 
 handoff-inputs:
-	@if [ -z "$(HANDOFF_ODB)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use patch, eco or final" >&2; exit 1; fi
+	@if [ -z "$(HANDOFF_ODB)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use eco, patch or final" >&2; exit 1; fi
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 	    if [ ! -s $$file ]; then echo "handoff: $$file is missing" >&2; missing=1; fi; \
@@ -121,6 +130,9 @@ handoff-inputs:
 	    echo "handoff: sign-off has modes '$$modes', the hand-off '$(HANDOFF_MODES)'" >&2; exit 1; \
 	fi
 	@rm -rf $(HANDOFF_DIRECTORY) && mkdir -p $(HANDOFF_WORK)
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/verdict.py --report $(HANDOFF_REPORT) --odb $(HANDOFF_ODB) \
+	    --root $(PROJECT_ROOT) --stage $(HANDOFF_STAGE) $(if $(HANDOFF_NAMED),--named) \
+	    --output $(HANDOFF_WORK)/signoff.txt
 
 handoff-check: $(HANDOFF_FILES)
 	$(PYTHON) $(PROJECT_ROOT)/tests/check_views.py \

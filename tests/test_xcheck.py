@@ -2,7 +2,9 @@
 # test_xcheck.py    Four-state reset check passes and catches bad models
 # ============================================================================
 
+import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -107,3 +109,40 @@ def test_missing_simulator_cannot_pass(tmp_path):
     result = run_check(tmp_path, environment=environment)
     assert result.returncode == 2
     assert "iverilog is not on PATH" in result.stderr
+
+
+# ----------------------------------------------------------------------------
+# Design descriptions
+# ----------------------------------------------------------------------------
+
+def write_design(folder, files):
+    path = folder / "design.json"
+    path.write_text(json.dumps({"top": "atikokan_cat", "files": [str(name) for name in files]}))
+    return path
+
+
+def test_design_with_unknown_ready_fails(tmp_path):
+    original = json.loads((PROJECT_ROOT / "design.json").read_text())["files"]
+    copies = []
+    for name in original:
+        text = (PROJECT_ROOT / name).read_text()
+        if name.endswith("cat_update_engine.sv"):
+            marked = re.sub(r"cmd_ready <= [^;]*;", "cmd_ready <= 1'bx;", text, count=1)
+            assert marked != text, "no cmd_ready assignment to replace"
+            text = marked
+        copy = tmp_path / "rtl" / Path(name).name
+        copy.parent.mkdir(exist_ok=True)
+        copy.write_text(text)
+        copies.append(copy)
+    design = write_design(tmp_path, copies)
+    result = run_check(tmp_path / "work", "--design", str(design), "--phase", "even")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "cmd_ready" in result.stdout
+    assert result.stdout.rstrip().endswith("XCHECK FAIL")
+
+
+def test_design_with_missing_file_cannot_pass(tmp_path):
+    design = write_design(tmp_path, [tmp_path / "absent.sv"])
+    result = run_check(tmp_path / "work", "--design", str(design))
+    assert result.returncode == 2
+    assert "RTL files missing" in result.stderr

@@ -44,13 +44,12 @@ def modules_in(path):
 # Sources
 # ----------------------------------------------------------------------------
 
-def design_files():
-    description = PROJECT_ROOT / "design.json"
+def design_files(description):
     if not description.is_file():
         raise CannotCheck(f"{description} is missing")
     files = [PROJECT_ROOT / name for name in json.loads(description.read_text()).get("files", [])]
     if not files:
-        raise CannotCheck("design.json lists no RTL files")
+        raise CannotCheck(f"{description} lists no RTL files")
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise CannotCheck("RTL files missing: " + ", ".join(missing))
@@ -139,6 +138,8 @@ def main():
                         help="file whose modules replace the project's models of the same name")
     parser.add_argument("--phase", choices=PHASES + ("both",), default="both",
                         help="clk edges that carry the axi_clk rising edge")
+    parser.add_argument("--design", type=Path, default=PROJECT_ROOT / "design.json",
+                        help="design description whose RTL files are checked, named from the project root")
     parser.add_argument("--work", type=Path, default=PROJECT_ROOT / "build" / "xcheck")
     parser.add_argument("--timeout", type=float, default=120.0)
     arguments = parser.parse_args()
@@ -146,7 +147,7 @@ def main():
     try:
         tools = find_tools()
         models = model_files([path.resolve() for path in arguments.macro_model])
-        sources = [BENCH] + models + design_files()
+        sources = [BENCH] + models + design_files(arguments.design.resolve())
         arguments.work = arguments.work.resolve()
         arguments.work.mkdir(parents=True, exist_ok=True)
         start = time.monotonic()
@@ -158,6 +159,7 @@ def main():
         print(f"XCHECK CANNOT CHECK: {problem}", file=sys.stderr)
         return 2
 
+    print(f"design   {arguments.design}")
     print(f"compile  {compile_seconds:6.2f} s  {len(messages)} other compiler messages")
     for path in models:
         print(f"model    {path}")
