@@ -188,9 +188,16 @@ patch-parasitics: patch-route
 # index_e5 path; a margin of 8 ps repairs that path too.
 PATCH_SETUP_MARGIN ?= 8
 
+# The rounds keep every flop's size. A round that upsized the window state
+# flops also moved them, and their high-fanout nets, timed on placement
+# estimates, read 15 to 20 % low: -35.9 ps of setup at SS after its route,
+# against -8.6 ps for a round on the same patch that kept the flops' sizes.
+PATCH_DONT_USE := $(LAYOUT_DONT_USE) SDFH*
+
 PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
     TIMING_INPUT_ODB=$(abspath $(ROUTED_PATCH)) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
-    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN)
+    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+    LAYOUT_DONT_USE="$(PATCH_DONT_USE)"
 
 # The round times the nets that it changes on placement estimates, and their
 # routes can take more: on the patch that copies the parity cones, the first
@@ -202,7 +209,7 @@ PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
 PATCH_TIMING_VARS_ROUND2 := TIMING_VARIANT=patch_timing2 \
     TIMING_INPUT_ODB=$(abspath $(PATCH_ROUND1).odb) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
     TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS_ROUND1)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
-    STAMPS=$(abspath $(PATCH_DIR))/stamps-round2
+    LAYOUT_DONT_USE="$(PATCH_DONT_USE)" STAMPS=$(abspath $(PATCH_DIR))/stamps-round2
 
 patch-round1: patch-parasitics
 	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS)

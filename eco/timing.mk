@@ -35,7 +35,7 @@ TIMING_INPUTS = eco/timing.mk \
                 constraints/func.sdc constraints/shift.sdc \
                 $(TIMING_INPUT_ODB) $(TIMING_INPUT_SDC) \
                 $(TIMING_PARASITICS)/SS.spef $(TIMING_PARASITICS)/FF.spef
-TIMING_HASH   = $(call content_hash,$(TIMING_INPUTS),$(KIT_FINGERPRINT) $(TIMING_SETUP_MARGIN) $(TIMING_HOLD_MARGIN))
+TIMING_HASH   = $(call content_hash,$(TIMING_INPUTS),$(KIT_FINGERPRINT) $(TIMING_SETUP_MARGIN) $(TIMING_HOLD_MARGIN) $(LAYOUT_DONT_USE))
 
 # ----------------------------------------------------------------------------
 # Targets

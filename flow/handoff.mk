@@ -54,7 +54,7 @@ HANDOFF_CHAINS           := $(HANDOFF_CHAINS_$(HANDOFF_STAGE))
 # at this commit; the manifest says whether they agree
 HANDOFF_STAMP_final      := $(STAMPS)/finish
 HANDOFF_STAMP_eco        := $(STAMPS)/eco
-HANDOFF_STAMP_patch      := $(STAMPS)/timing
+HANDOFF_STAMP_patch      := $(PROJECT_ROOT)/build/patch/stamps-round2/timing
 HANDOFF_HASH_final        = $(FINISH_HASH)
 HANDOFF_HASH_eco          = $(ECO_HASH)
 HANDOFF_HASH_patch        = $(shell $(MAKE) -s --no-print-directory -C $(PROJECT_ROOT) patch-timing-hash)
