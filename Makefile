@@ -27,6 +27,7 @@ all: place
 -include flow/picture.mk
 -include tests/targets.mk
 -include flow/eco.mk
+-include flow/round.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 
@@ -99,7 +100,7 @@ signoff: patch-signoff
 # Release 1.0.1: the whole sign-off of the routed block, then the project's
 # own checks on it. Each part runs whatever the one before gave, and any
 # failure fails the target.
-signoff-1.0.1: pytest-ready eco
+signoff-1.0.1: pytest-ready round
 	status=0; \
 	$(SIGNOFF) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory targets-final scan-shift xcheck || status=1; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk    Release 1.1: the error log patched into release 1.0's layout
+# eco.mk    Release 1.1: the error log patched into release 1.0.1
 # ============================================================================
 
 PATCH_DIR     := $(BUILD)/patch
@@ -65,19 +65,23 @@ patch-synth: patch-sources
 # Start layout
 # ----------------------------------------------------------------------------
 
-# Release 1.0's signed-off layout, as this checkout's unchanged flow builds
-# it. START_FLOW may name the flow folder of another build of the same
-# sources (a fresh clone of the release commit, say).
+# Release 1.0.1's signed-off layout, the second timing round's, as this
+# checkout's flow builds it. START_FLOW may name the flow folder of another
+# build of the same sources (a fresh clone of the release commit, say). The
+# start's copies keep the names eco.odb, eco.gds and eco.v, which the patch
+# scripts and the frozen table read.
 START_FLOW  ?= $(FLOW_WORK)
 PATCH_START := $(PATCH_DIR)/start
 
 .PHONY: patch-start patch-cells
 
-patch-start: $(if $(filter $(FLOW_WORK),$(START_FLOW)),eco)
+patch-start: $(if $(filter $(FLOW_WORK),$(START_FLOW)),round)
 	rm -rf $(PATCH_START)
 	mkdir -p $(PATCH_START)
-	cp $(START_FLOW)/eco.odb $(START_FLOW)/eco.gds $(START_FLOW)/synth.v \
-	   $(START_FLOW)/eco.v $(START_FLOW)/scan_chains_cts.json $(START_FLOW)/results/asap7/atikokan_cat/base/6_final.sdc \
+	cp $(START_FLOW)/round.odb $(PATCH_START)/eco.odb
+	cp $(START_FLOW)/round.gds $(PATCH_START)/eco.gds
+	cp $(START_FLOW)/round.v $(PATCH_START)/eco.v
+	cp $(START_FLOW)/synth.v $(START_FLOW)/scan_chains_cts.json $(START_FLOW)/results/asap7/atikokan_cat/base/6_final.sdc \
 	   $(PATCH_START)/
 	cd $(PATCH_START) && sha256sum eco.odb eco.gds synth.v scan_chains_cts.json 6_final.sdc > SHA256SUMS
 
@@ -115,15 +119,15 @@ PATCH_ORFS   = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_VARIANT=patch
 REPAIRED_ODB := $(PATCH_DIR)/repaired.odb
 
 # Sign-off's parasitics of the start layout, for the nets that the patch
-# leaves alone. Release 1.0's configuration reads $(FLOW_WORK)/eco.odb, so
-# the start must be that database.
+# leaves alone. Release 1.0.1's configuration reads $(FLOW_WORK)/round.odb,
+# so the start must be that database.
 START_PARASITICS := $(BUILD)/signoff/start-input/parasitics
 
 .PHONY: patch-start-parasitics patch-repair
 
 patch-start-parasitics: patch-start
-	cmp -s $(PATCH_START)/eco.odb $(FLOW_WORK)/eco.odb || \
-	    { echo "patch-start-parasitics: the start is not $(FLOW_WORK)/eco.odb" >&2; false; }
+	cmp -s $(PATCH_START)/eco.odb $(FLOW_WORK)/round.odb || \
+	    { echo "patch-start-parasitics: the start is not $(FLOW_WORK)/round.odb" >&2; false; }
 	$(call run_stage,patch-start-parasitics,$(call content_hash,$(PATCH_START)/SHA256SUMS,$(KIT_FINGERPRINT)),\
 	    signoff run signoff/atikokan_cat.toml -j $(THREADS) --only parasitics --out $(BUILD)/signoff/start-input,\
 	    test -s $(START_PARASITICS)/SS.spef)

@@ -4,15 +4,17 @@
 
 # The views are built from the saved databases alone, so no target here runs
 # a flow stage. HANDOFF_STAGE picks the block:
-#   eco    release 1.0.1, the ECO stage's layout, with the parasitics of its
-#          sign-off run (the default)
+#   round  release 1.0.1, the second timing round's layout (flow/round.mk),
+#          with the parasitics of its sign-off run (the default)
 #   patch  release 1.1, the patched layout after its timing rounds
 #          (eco/eco.mk), with the parasitics of its sign-off run
+#   eco    release 1.0.1's ECO stage before the second round, with the
+#          parasitics that sign-off extracted of it for that round
 #   final  release 1.0.1's finished block before the ECO stage, with the
-#          parasitics that sign-off extracted of it for the ECO round
+#          parasitics that sign-off extracted of it for the ECO stage
 # A stage whose sign-off report is not SIGNOFF PASS of its database is
 # handed over only when HANDOFF_STAGE is given on the command line.
-HANDOFF_STAGE ?= eco
+HANDOFF_STAGE ?= round
 HANDOFF_NAMED := $(filter command line,$(origin HANDOFF_STAGE))
 
 HANDOFF_TOP              := atikokan_cat
@@ -23,6 +25,7 @@ HANDOFF_PLACEMENT        := $(FLOW_DIRECTORY)/macro_placement.tsv
 
 HANDOFF_ODB_final        := $(FLOW_WORK)/final.odb
 HANDOFF_ODB_eco          := $(FLOW_WORK)/eco.odb
+HANDOFF_ODB_round        := $(FLOW_WORK)/round.odb
 HANDOFF_ODB_patch        := $(PROJECT_ROOT)/build/patch/final.odb
 HANDOFF_ODB              := $(HANDOFF_ODB_$(HANDOFF_STAGE))
 HANDOFF_GDS              := $(basename $(HANDOFF_ODB)).gds
@@ -30,16 +33,19 @@ HANDOFF_NETLIST          := $(basename $(HANDOFF_ODB)).v
 
 HANDOFF_SIGNOFF_final    := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
 HANDOFF_SIGNOFF_eco      := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
+HANDOFF_SIGNOFF_round    := $(PROJECT_ROOT)/signoff/atikokan_cat.toml
 HANDOFF_SIGNOFF_patch    := $(PROJECT_ROOT)/signoff/atikokan_cat_eco.toml
 HANDOFF_SIGNOFF          := $(HANDOFF_SIGNOFF_$(HANDOFF_STAGE))
 
 HANDOFF_REPORT_final     := $(PROJECT_ROOT)/build/signoff/eco-input/report.json
-HANDOFF_REPORT_eco       := $(PROJECT_ROOT)/build/signoff/atikokan_cat/report.json
+HANDOFF_REPORT_eco       := $(PROJECT_ROOT)/build/signoff/round-input/report.json
+HANDOFF_REPORT_round     := $(PROJECT_ROOT)/build/signoff/atikokan_cat/report.json
 HANDOFF_REPORT_patch     := $(PROJECT_ROOT)/build/signoff/atikokan_cat_eco/report.json
 HANDOFF_REPORT           := $(HANDOFF_REPORT_$(HANDOFF_STAGE))
 
 HANDOFF_PARASITICS_final := $(ECO_PARASITICS)
-HANDOFF_PARASITICS_eco   := $(PROJECT_ROOT)/build/signoff/atikokan_cat/parasitics
+HANDOFF_PARASITICS_eco   := $(ROUND_PARASITICS)
+HANDOFF_PARASITICS_round := $(PROJECT_ROOT)/build/signoff/atikokan_cat/parasitics
 HANDOFF_PARASITICS_patch := $(PROJECT_ROOT)/build/signoff/atikokan_cat_eco/parasitics
 HANDOFF_PARASITICS       ?= $(HANDOFF_PARASITICS_$(HANDOFF_STAGE))
 
@@ -47,6 +53,7 @@ HANDOFF_PARASITICS       ?= $(HANDOFF_PARASITICS_$(HANDOFF_STAGE))
 # patch's flops stitched in for release 1.1
 HANDOFF_CHAINS_final     := $(CTS_CHAINS)
 HANDOFF_CHAINS_eco       := $(CTS_CHAINS)
+HANDOFF_CHAINS_round     := $(CTS_CHAINS)
 HANDOFF_CHAINS_patch     := $(PROJECT_ROOT)/build/patch/scan_chains.json
 HANDOFF_CHAINS           := $(HANDOFF_CHAINS_$(HANDOFF_STAGE))
 
@@ -54,9 +61,11 @@ HANDOFF_CHAINS           := $(HANDOFF_CHAINS_$(HANDOFF_STAGE))
 # at this commit; the manifest says whether they agree
 HANDOFF_STAMP_final      := $(STAMPS)/finish
 HANDOFF_STAMP_eco        := $(STAMPS)/eco
+HANDOFF_STAMP_round      := $(ROUND_STAMPS)/timing
 HANDOFF_STAMP_patch      := $(PROJECT_ROOT)/build/patch/stamps-round2/timing
 HANDOFF_HASH_final        = $(FINISH_HASH)
 HANDOFF_HASH_eco          = $(ECO_HASH)
+HANDOFF_HASH_round        = $(shell $(MAKE) -s --no-print-directory -C $(PROJECT_ROOT) round-hash)
 HANDOFF_HASH_patch        = $(shell $(MAKE) -s --no-print-directory -C $(PROJECT_ROOT) patch-timing-hash)
 
 # ----------------------------------------------------------------------------
@@ -119,7 +128,7 @@ handoff-views: handoff-check
 	    --output $(HANDOFF_DIRECTORY)/MANIFEST.tsv $(HANDOFF_VIEWS)
 
 handoff-inputs:
-	@if [ -z "$(HANDOFF_ODB)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use eco, patch or final" >&2; exit 1; fi
+	@if [ -z "$(HANDOFF_ODB)" ]; then echo "handoff: no stage $(HANDOFF_STAGE), use round, patch, eco or final" >&2; exit 1; fi
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 	    if [ ! -s $$file ]; then echo "handoff: $$file is missing" >&2; missing=1; fi; \

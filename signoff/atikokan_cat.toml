@@ -8,10 +8,11 @@ patience = 4
 
 related_clocks = [["clk", "axi_clk"]]
 
-# The signed-off layout is the ECO stage's. The ECO stage itself reads the
-# parasitics of a run on the finished block, made with -D layout=final.
+# The signed-off layout is the second timing round's. The ECO stage reads the
+# parasitics of a run on the finished block (-D layout=final), and the round
+# those of a run on the ECO stage's layout (-D layout=eco).
 [vars]
-layout = "eco"
+layout = "round"
 
 [files]
 synth = "build/flow/synth.v"

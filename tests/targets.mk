@@ -3,7 +3,7 @@
 # ============================================================================
 
 TARGET_CHECKS := tests/targets/check_targets.py
-SCAN_ODB      ?= $(BUILD)/flow/eco.odb
+SCAN_ODB      ?= $(BUILD)/flow/round.odb
 
 .PHONY: targets-place targets-final scan-shift
 
@@ -17,7 +17,7 @@ targets-place:
 targets-final:
 	status=0; \
 	$(PYTHON) $(TARGET_CHECKS) --stage final \
-	    --odb $(BUILD)/flow/eco.odb --floorplan $(BUILD)/flow/floorplan.odb \
+	    --odb $(BUILD)/flow/round.odb --floorplan $(BUILD)/flow/floorplan.odb \
 	    --spef $(BUILD)/signoff/atikokan_cat/parasitics \
 	    --work $(BUILD)/checks/targets-final || status=1; \
 	$(PYTHON) tests/targets/check_macro_power.py $(BUILD)/signoff/atikokan_cat/power/instances.tsv || status=1; \

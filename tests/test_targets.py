@@ -283,9 +283,9 @@ def test_placed_targets(tmp_path):
 @pytest.mark.signoff_stage
 @pytest.mark.parametrize("stage", ["cts", "final"])
 def test_later_stage_targets(stage, later_stage_file, tmp_path):
-    # The signed-off block is the ECO stage's, timed on the sign-off run's SPEF
+    # The signed-off block is the second round's, timed on the sign-off run's SPEF
     if stage == "final":
-        database = later_stage_file(FLOW_WORK / "eco.odb", "make eco")
+        database = later_stage_file(FLOW_WORK / "round.odb", "make round")
         spef = later_stage_file(PROJECT_ROOT / "build" / "signoff" / "atikokan_cat" / "parasitics" / "SS.spef",
                                 "the sign-off run")
         extra = ["--spef", spef.parent]
