@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import math
 import os
 import re
 import sys
@@ -435,15 +434,20 @@ def tap_area(block):
                for inst in block.getInsts() if inst.getMaster().getType() == "CORE_WELLTAP")
 
 
-def outline(block, site, area):
+# The outline was sized from the synthesized area at 53% utilization and a
+# 1.6:1 ratio, and is now fixed, so that a change of the RTL leaves the pins
+# and the macro placement where the chip has them.
+DIE_WIDTH  = 233.766
+DIE_HEIGHT = 146.070
+
+
+def outline(block, site):
     margin_x = -(-to_dbu(block, CORE_MARGIN) // site.getWidth()) * site.getWidth()
     margin_y = -(-to_dbu(block, CORE_MARGIN) // site.getHeight()) * site.getHeight()
-    core_area = area / UTILIZATION
-    linear = 2 * margin_x + 2 * ASPECT_RATIO * margin_y
-    constant = 4 * margin_x * margin_y - core_area
-    die_height = (linear + math.sqrt(linear ** 2 - 4 * ASPECT_RATIO * constant)) / (2 * ASPECT_RATIO)
-    core_height = round((die_height - 2 * margin_y) / site.getHeight()) * site.getHeight()
-    core_width = round((ASPECT_RATIO * die_height - 2 * margin_x) / site.getWidth()) * site.getWidth()
+    core_width = to_dbu(block, DIE_WIDTH) - 2 * margin_x
+    core_height = to_dbu(block, DIE_HEIGHT) - 2 * margin_y
+    if core_width % site.getWidth() or core_height % site.getHeight():
+        raise FloorplanError(f"the die of {DIE_WIDTH} x {DIE_HEIGHT} um is not a whole number of sites")
     return margin_x, margin_y, core_width, core_height
 
 
@@ -505,7 +509,7 @@ def make_outline(arguments):
     macros = macro_area(block)
     taps = 0
     for _ in range(2):
-        size = outline(block, site, cells + macros + taps)
+        size = outline(block, site)
         plan = build(design, block, site, size)
         taps = measure_taps(design, block)
 
