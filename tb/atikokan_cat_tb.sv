@@ -144,6 +144,7 @@ module atikokan_cat_tb;
             "failing":     run_failing();
             "axi":         run_axi();
             "clear":       run_clear();
+            "clear_twice": run_clear_twice();
             "reset_events": run_reset_events();
             default:       bench.report_failure($sformatf("unknown test %s", test_name));
         endcase

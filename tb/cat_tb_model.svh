@@ -862,7 +862,7 @@ class cat_model extends cat_codec;
 
         if (post_reset_clear && command_ready)
             post_reset_clear = 1'b0;
-        if (post_reset_clear && edge_number > core_release_edge + CLEAR_CYCLES + 64) begin
+        if (post_reset_clear && !clear_requested && edge_number > core_release_edge + CLEAR_CYCLES + 64) begin
             report_failure("cmd_ready did not rise after the clear that follows a core reset");
             post_reset_clear = 1'b0;
         end
@@ -890,6 +890,13 @@ class cat_model extends cat_codec;
                 clear_requested = 1'b0;
             end
         end
+
+        // After a clear only a full window may hold cmd_ready low, so a fall right after the rise means that
+        // a request held over from the clear started another one
+        if (checks_on && !command_ready && !clear_requested && !post_reset_clear &&
+            ready_low_since == edge_number - 1 && edge_number <= clear_done_edge + 4 &&
+            occupancy_history[0] < int'(window_depth) && occupancy_history[1] < int'(window_depth))
+            report_failure($sformatf("cmd_ready fell %0d cycles after a table clear ended", edge_number - clear_done_edge));
 
         // Slot of this edge
         if (lookup_valid)
@@ -960,13 +967,20 @@ class cat_model extends cat_codec;
                 shadow_ind_data[index] = (shadow_ind_data[index] & ~mask) | (data & mask);
             end
             ADDR_CONTROL: begin
+                // A request that meets a clear already under way adds one clear or none (order free), so the
+                // low period of cmd_ready is still counted from its start
                 if (strobe[0] && data[0] && !core_in_reset) begin
+                    if (post_reset_clear) begin
+                        clear_saw_low  = 1'b1;
+                        clear_low_edge = core_release_edge;
+                    end else if (!clear_requested) begin
+                        clear_saw_low         = 1'b0;
+                        clear_miss_count      = 0;
+                        clear_old_count       = 0;
+                        clear_first_miss_edge = NEVER;
+                    end
                     clear_requested    = 1'b1;
-                    clear_saw_low      = 1'b0;
                     clear_request_edge = edge_number;
-                    clear_miss_count   = 0;
-                    clear_old_count    = 0;
-                    clear_first_miss_edge = NEVER;
                 end
                 if (strobe[0] && data[1])
                     for (int i = 0; i < 7; i++)

@@ -1164,7 +1164,8 @@ task automatic run_clear();
     logic [7:0]  row;
     logic [1:0]  way;
 
-    start_run(15000);
+    start_run(20000);
+    clear_twice_cases();
     setup_tunnels(8);
     bench.insert_clients(64, 8);
     wait_engine_idle();
@@ -1220,6 +1221,255 @@ task automatic run_clear();
     bench.insert_client(old_keys[40], ROLE_ANCHOR, 8'd9);
     wait_engine_idle();
     wait_cycles(50);
+endtask
+
+// ----------------------------------------------------------------------------
+// clear_twice
+// ----------------------------------------------------------------------------
+
+bit          span_open;
+longint      span_rise_edge;
+longint      status_edges [$];
+logic        status_values [$];
+
+// Samples cmd_ready after every clk edge, from before the first request until it has stayed high for 64
+// edges. The commands held at the port here never fill the window, so cmd_ready must stay high once it rises.
+task automatic watch_ready(input longint limit);
+    bit     fell;
+    longint rose_after;
+    int     high_edges;
+
+    fell       = 1'b0;
+    rose_after = NEVER;
+    high_edges = 0;
+    while (high_edges < 64) begin
+        @(negedge clk);
+        if (!cmd_ready) begin
+            if (rose_after != NEVER)
+                bench.report_failure($sformatf("cmd_ready rose after edge %0d and fell after edge %0d, before the last table clear ended",
+                                         rose_after, bench.edge_number));
+            fell       = 1'b1;
+            rose_after = NEVER;
+            high_edges = 0;
+        end else if (fell) begin
+            if (rose_after == NEVER)
+                rose_after = bench.edge_number;
+            high_edges++;
+        end
+        if (bench.edge_number > limit) begin
+            bench.report_failure(fell ? "cmd_ready did not stay high after the table clears" : "cmd_ready did not fall after the clear request");
+            break;
+        end
+    end
+    span_rise_edge = rose_after == NEVER ? NEVER : rose_after + 1;
+    span_open      = 1'b0;
+endtask
+
+// Reads STATUS back to back while the span is open, and keeps each value with the clk edge of its AR transfer
+task automatic poll_status(input int delay);
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          taken;
+    int          waited;
+
+    status_edges.delete();
+    status_values.delete();
+    repeat (delay)
+        @(posedge axi_clk);
+    while (span_open) begin
+        @(negedge clk);
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = ADDR_STATUS;
+        s_axi_arprot  = 3'(bench.random_below(8));
+        axi_read_outstanding++;
+        waited = 0;
+        do begin
+            @(posedge axi_clk);
+            taken = s_axi_arready && s_axi_aresetn;
+            @(negedge clk);
+            waited++;
+        end while (!taken && waited <= AXI_TIMEOUT);
+        s_axi_arvalid = 1'b0;
+        if (!taken) begin
+            bench.report_failure("STATUS read not accepted");
+            axi_read_outstanding--;
+            return;
+        end
+        status_edges.push_back(bench.edge_number);
+        axi_read(ADDR_STATUS, value, response, 1'b1);
+        if (response !== RESP_OKAY)
+            bench.report_failure($sformatf("STATUS read answered %0d", response));
+        status_values.push_back(value[0]);
+    end
+endtask
+
+// STATUS[0] and cmd_ready follow one clear state, but the interface specification does not tie their edges
+// together, so reads within two edges of the rise may show either value.
+task automatic check_status_reads();
+    if (span_rise_edge == NEVER || status_edges.size() == 0)
+        return;
+    foreach (status_edges[i]) begin
+        if (status_edges[i] >= span_rise_edge - 2 && status_edges[i] <= span_rise_edge + 2)
+            continue;
+        if (status_values[i] !== (status_edges[i] < span_rise_edge))
+            bench.report_failure($sformatf("STATUS[0] reads %0d at edge %0d, and cmd_ready rose for good at edge %0d",
+                                     status_values[i], status_edges[i], span_rise_edge));
+    end
+    $display("%0d STATUS reads from edge %0d to %0d, cmd_ready high from edge %0d", status_edges.size(),
+             status_edges[0], status_edges[status_edges.size() - 1], span_rise_edge);
+endtask
+
+// The model compares every result, so the hit count only confirms that the model still holds the insert.
+task automatic check_insert_kept(input logic [59:0] key);
+    logic       bank;
+    logic [7:0] row;
+    logic [1:0] way;
+
+    wait_engine_idle();
+    quiesce();
+    check_command_status();
+    check_counters();
+    location_of(key, bank, row, way);
+    table_read_check(bank, row, way);
+
+    bench.trace_lookup.delete();
+    bench.trace_key     = key;
+    bench.trace_hits    = 0;
+    bench.trace_misses  = 0;
+    bench.trace_enabled = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+        bench.lookup_script.push_back('{1'b1, bench.make_descriptor(key, 16'(1 + i), 20'(bench.random64()))});
+        bench.lookup_script.push_back('{1'b0, '0});
+    end
+    wait_results();
+    bench.trace_enabled = 1'b0;
+    if (bench.trace_hits != 4)
+        bench.report_failure($sformatf("bench: %0d of 4 lookups of the inserted key expected to hit", bench.trace_hits));
+endtask
+
+task automatic clear_during_clear(input int round);
+    logic [59:0] key;
+
+    quiesce();
+    step($sformatf("second clear request 40 cycles into a clear, round %0d", round));
+    key       = bench.key_apart(bench.client_keys);
+    span_open = 1'b1;
+    fork
+        watch_ready(bench.edge_number + 3 * CLEAR_CYCLES + 400);
+        begin
+            write_register(ADDR_CONTROL, 32'h1);
+            fork
+                poll_status(round % 2);
+                begin
+                    wait_cycles(40);
+                    write_register(ADDR_CONTROL, 32'h1);
+                    bench.insert_client(key, ROLE_ANCHOR, 8'd3);
+                end
+            join
+        end
+    join
+    check_status_reads();
+    check_insert_kept(key);
+endtask
+
+// Lookups in every slot hold a full window, so the requested clear waits for commands that drain only once
+// the lookups thin out.
+task automatic clear_during_drain(input int round);
+    logic [59:0] movers [$];
+    logic [59:0] key;
+
+    quiesce();
+    step($sformatf("second clear request while the window drains, round %0d", round));
+    for (int i = 0; i < int'(bench.window_depth); i++)
+        movers.push_back(bench.key_apart(movers));
+    foreach (movers[i])
+        bench.insert_client(movers[i], ROLE_LOCAL, 8'(i % 8));
+    wait_engine_idle();
+    key = bench.key_apart(movers);
+
+    bench.lookup_pool       = movers;
+    bench.known_key_percent = 100;
+    @(posedge clk);
+    bench.traffic_mode = TRAFFIC_FULL;
+    foreach (movers[i])
+        bench.send(bench.rerole_command(movers[i], ROLE_FOREIGN, 8'(i % 8), 16'd2));
+    wait_cycles(30);
+    if (bench.window_occupancy(bench.edge_number) != int'(bench.window_depth))
+        bench.report_failure($sformatf("bench: %0d window entries in use before the clear request", bench.window_occupancy(bench.edge_number)));
+
+    span_open = 1'b1;
+    fork
+        watch_ready(bench.edge_number + 3 * CLEAR_CYCLES + 600);
+        begin
+            write_register(ADDR_CONTROL, 32'h1);
+            wait_cycles(round / 2);
+            bench.traffic_slot     = 0;
+            bench.traffic_period   = 7;
+            bench.traffic_idle_run = 1;
+            bench.traffic_mode     = TRAFFIC_PERIODIC;
+            fork
+                poll_status(round % 2);
+                begin
+                    wait_cycles(20);
+                    write_register(ADDR_CONTROL, 32'h1);
+                    if (bench.window_occupancy(axi_write_handshake_edge) == 0)
+                        bench.report_failure("bench: the window had drained before the second clear request");
+                    bench.insert_client(key, ROLE_ANCHOR, 8'd3);
+                end
+            join
+        end
+    join
+    check_status_reads();
+    check_insert_kept(key);
+endtask
+
+task automatic clear_during_reset_clear(input int round);
+    logic [59:0] key;
+
+    quiesce();
+    step($sformatf("clear request during the clear after a core reset, round %0d", round));
+    key = bench.random_key();
+    @(posedge axi_clk);
+    wait_cycles(round / 2);
+    span_open = 1'b1;
+    fork
+        watch_ready(bench.edge_number + 3 * CLEAR_CYCLES + 400);
+        begin
+            assert_core_reset(8);
+            wait (rst_n === 1'b0);
+            wait (rst_n === 1'b1);
+            bench.client_keys.delete();
+            fork
+                poll_status(round % 2);
+                begin
+                    wait_cycles(40);
+                    write_register(ADDR_CONTROL, 32'h1);
+                    bench.insert_client(key, ROLE_ANCHOR, 8'd3);
+                end
+            join
+        end
+    join
+    check_status_reads();
+    check_insert_kept(key);
+endtask
+
+// STATUS shows the clear state only at axi_clk edges, and back-to-back reads sample every other one. The
+// rounds move the reads by one axi_clk cycle (odd rounds) and the drain and the core reset by one clk cycle
+// (rounds 2 and 3), so that the reads meet every clk edge of those clears. The first case is timed from
+// axi_clk alone, so a clk cycle moves nothing there.
+task automatic clear_twice_cases();
+    for (int round = 0; round < 4; round++) begin
+        if (round < 2)
+            clear_during_clear(round);
+        clear_during_drain(round);
+        clear_during_reset_clear(round);
+    end
+endtask
+
+// The clear run starts with the same cases, because sign-off takes twelve runs at most.
+task automatic run_clear_twice();
+    start_run(15000);
+    clear_twice_cases();
 endtask
 
 // ----------------------------------------------------------------------------

@@ -11,10 +11,12 @@ BENCH_MODELS   := tests/models/fakeram_256x128.sv \
 BENCH_SOURCES  := tb/atikokan_cat_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 
-# Each run is test:phase, the phase placing axi_clk rising edges on odd or even clk edges
+# Each run is test:phase, the phase placing axi_clk rising edges on odd or even clk edges.
+# clear_twice holds the double-clear cases that open the clear run. Sign-off takes twelve
+# runs at most, so design.json lists clear alone.
 BENCH_RUNS     := smoke:odd workload:even saturation:odd roam:even core_reset:odd axi_reset:even \
                   ecc:odd failing:even axi:odd axi:even clear:odd \
-                  reset_events:even
+                  clear_twice:odd clear_twice:even reset_events:even
 
 # ----------------------------------------------------------------------------
 # Build
