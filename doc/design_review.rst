@@ -149,6 +149,20 @@ that time. The findings, their fixes and the runs that cover them are listed bel
        the reset met. One ``axi_clk`` register samples the core's busy level.
      - bench runs test=reset_events and test=core_reset, which read tunnel 7 back
        as 0 on the earlier RTL
+   * - B-3
+     - A ``CONTROL.CLEAR`` written while a clear is requested or running was taken
+       only once that clear had ended. ``cmd_ready`` rose and ``STATUS[0]`` fell
+       for one cycle between the two clears, so a held insert transferred, was
+       reported as inserted and was then erased by the second clear. This breaks
+       the interface specification, section 3, and the integration notes, section
+       3.1. A request during the drain before a clear and one during the clear
+       after a core reset behaved alike.
+     - medium
+     - The clear sequencer holds a request that arrives while a clear is requested
+       or running, and requests the second clear once the first has ended. Its busy
+       flag, which drives ``cmd_ready`` and ``STATUS[0]``, covers the held request.
+     - bench runs test=clear and test=clear_twice (phase odd and phase even),
+       which fail on the earlier RTL where ``cmd_ready`` rises for one cycle
    * - M-1
      - A way that held key A keeps the key after a delete. A later clear location
        of that way commits {A, role 0} with the forward flag set, so lookups of A
