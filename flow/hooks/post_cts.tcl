@@ -73,9 +73,12 @@ foreach entry $::macro_clock_pins {
     if {$driver eq "NULL"} {
       continue
     }
+    # A clock gate has a CLK pin too, and one on a high net of the tree
+    # would hang the SRAM there, about 90 ps ahead of the registers.
     set has_register 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isCore]} {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isCore] && ![string match ICG* [$master getName]]} {
         set has_register 1
         break
       }
