@@ -440,17 +440,20 @@ the 2.5 mW and 1.5 mW of the specification, section 11, as
 ================
 
 ``make handoff`` (``flow/handoff.mk``) builds the views into build/handoff/ from
-the saved databases of ``make signoff`` and runs no flow stage. By default it takes
-release 1.1's patched layout (``HANDOFF_STAGE=patch``) with the parasitics of its
-sign-off run. ``HANDOFF_STAGE=eco`` takes release 1.0's ECO layout with the
-parasitics of its whole sign-off run, and ``HANDOFF_STAGE=final`` the finished
-block before that ECO round with the parasitics that sign-off extracted for the
-round. It stops when an input
-is missing, when its modes differ from those of the sign-off configuration, and
-when the macro placement of the database differs from ``flow/macro_placement.tsv``.
-The views of release 1.0 are listed below with their sizes in bytes in run
-closure. Release 1.1 has the same views, with its sizes in the run record
-"Release 1.1".
+the saved databases and runs no flow stage. By default it takes release 1.0.1's
+layout after its second timing round (``HANDOFF_STAGE=round``) with the
+parasitics of its sign-off run. ``HANDOFF_STAGE=patch`` takes release 1.1's
+patched layout, ``HANDOFF_STAGE=eco`` release 1.0.1's layout before the second
+round and ``HANDOFF_STAGE=final`` its finished block before the ECO stage, each
+with the parasitics that sign-off extracted of it. It stops unless the sign-off
+report of the stage is SIGNOFF PASS of the database that it hands over, except
+for a stage given on the command line, whose verdict is then only written to
+the manifest. It also stops when an input is missing, when its modes differ
+from those of the sign-off configuration, and when the macro placement of the
+database differs from ``flow/macro_placement.tsv``. Release 1.0's views are
+built by ``make handoff`` in a clone of commit d1171ad. They are listed below
+with their sizes in bytes in run closure. Release 1.1 has the same views, with
+its sizes in the run record "Release 1.1".
 
 .. list-table::
    :header-rows: 1

@@ -29,6 +29,7 @@ restructure-placed      placement   -536.5    -137,641  n/a        n/a       n/a
 restructure-repaired    placement   +8.2      0         n/a        0         n/a       not recorded    35,745
 restructure-global      placement   +6.3      0         n/a        0         n/a       not recorded    not recorded
 restructure-round2      GDS, patch  -14.9     -86.9     +9.2       0         pass      not recorded    not recorded
+release-1.0.1-first     GDS, round  +0.6      0         +5.6       0         0         5,719.1         34,688
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -74,3 +75,8 @@ Cells and area are standard cells without taps, fill and decap. The
 release-1.1 rows count them as the closure row does (34,256 cells and
 5,677.0 um2 in release 1.0), the release-1.1-first row in a way that gave 34,254
 cells and 5,676.9 um2 for release 1.0.
+
+The row release-1.0.1-first is the first run of release 1.0.1, release 1.0's
+RTL with the table-clear mend built anew, after its ECO stage and a second
+timing round, in its whole sign-off run, which failed only the die-area goal
+(run record release-1.0.1.rst).
