@@ -103,7 +103,7 @@ signoff: patch-signoff
 signoff-1.0.1: pytest-ready round
 	status=0; \
 	$(SIGNOFF) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory targets-final scan-shift xcheck || status=1; \
+	$(MAKE) --no-print-directory -k targets-final scan-shift xcheck || status=1; \
 	SIGNOFF_STAGES_REQUIRED=1 $(PYTHON) -m pytest -q -rs tests -m signoff_stage || status=1; \
 	exit $$status
 

@@ -315,7 +315,7 @@ patch-restructured-groups:
 patch-signoff: pytest-ready patch-timing
 	status=0; \
 	$(PATCH_SIGNOFF) $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory patch-targets patch-scan-shift xcheck patch-xcheck || status=1; \
+	$(MAKE) --no-print-directory -k patch-targets patch-scan-shift xcheck patch-xcheck || status=1; \
 	exit $$status
 
 # The patched layout with every logic cell that the patch and its timing round
