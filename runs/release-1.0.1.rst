@@ -152,8 +152,11 @@ Third run
 ---------
 
 The third run (``make round THREADS=8`` at commit 582c594) went on from the
-tree stage into routing. Its route, ECO stage, second timing round and
-sign-off had not ended when this record was written.
+tree stage. Global routing had no overflow, and its repair met setup at
++0.78 ps and hold at the 10 ps margin with 175 buffers. Detailed routing went
+from 14,775 violations after its first pass to 0 after the eighth, with
+355,846 um of wire, in 4,387 s, and the finish stage followed. Its ECO stage,
+second timing round and sign-off had not run when this record was written.
 
 Open
 ----
