@@ -17,12 +17,13 @@ accesses run only in cycles without a lookup. The header parser must therefore
 leave idle cycles. The share that remains at the required lookup rate is derived
 in the specification, section 1.
 
-The figures in these notes were measured on the layout of run closure (run
-record "Closure of the changed RTL"), which ended SIGNOFF PASS with 27 checks
-passed. That layout holds the current RTL, last changed in commit d1c60d8, and
-was built anew from synthesis on by the flow of commit cf14f1f. The RTL change
-of commit d1c60d8 added one register to the AXI side, and the outline, the pins
-and the macro placement are those of the earlier layout of run eco-first.
+The figures in these notes were measured on the layout of run release-1.0.1
+(run record "Release 1.0.1"), which ended SIGNOFF PASS with 28 checks passed.
+That layout holds release 1.0's RTL with the table-clear mend (design review,
+row B-3). It was built anew from synthesis with release 1.0's flow, outline,
+pins and macro placement, and the ECO stage and a second timing round
+(``make round``) followed on the finished block. Release 1.0 was signed off at
+commit cf14f1f, and its views were handed over at commit d1171ad.
 
 1.1 Outline
 -----------
@@ -38,8 +39,8 @@ Die                                 233.766 x 146.070 um
 Die area                            34,146 um2
 Core                                229.662 x 141.750 um at (2.052, 2.160) um
 Width to height                     1.600
-Utilization at floorplan            53.02% (run closure)
-Utilization after routing           54.51% (run closure)
+Utilization at floorplan            53.08% (run release-1.0.1)
+Utilization after routing           54.57% (run release-1.0.1)
 Signal wiring                       M2 to M7
 Supply only                         M8, M9
 ==================================  ==========================================
@@ -52,8 +53,8 @@ over with the views of section 7. Each pin is a rectangle 0.24 um deep on the di
 edge, on M4 on the west and east edges and on M5 on the north edge. The pins of a
 span are spread evenly over it in file order, and bus bits follow in rising bit
 order, from south to north on the side edges and from west to east on the north
-edge. The spans measured on the layout of run closure are listed below, as pin
-centres in die coordinates.
+edge. The spans measured on the layout of run release-1.0.1 are listed below,
+as pin centres in die coordinates.
 
 ==========  ======================================  =====  =====  ======================
 Edge        Ports                                   Pins   Layer  Pin centres (um)
@@ -111,30 +112,30 @@ Release 1.1 adds one register, the error log ``ERR_LOG`` at AXI4-Lite address
 error since the last clear by kind, source, bank, row and way, with an overflow
 flag (the interface specification, sections 5.2 and 9). No port is added or
 changed, and every other register, the result and its 10-cycle latency behave as
-in release 1.0.
+in release 1.0.1.
 
-The change is an ECO on release 1.0's layout. Its sign-off keeps the pins, the
-pin order, the outline, the placement and the clock tree of release 1.0 (the
-frozen check, run record "Release 1.1, the error-log ECO"), so sections 1.1 to
-1.3 hold for both releases, and ``make handoff`` stops when the macro placement of
-the database differs from ``flow/macro_placement.tsv``. The release 1.1 figures
-listed below (scan chains, views) are those of the patch of commit b60f25c, which
-removed 195 gates of the read data multiplexer, added 524 cells, 98 of them
-flops on the clock trees, and whose timing round added 179 cells, resized 4 and
-moved one flop of the lookup pipeline by one site. Its sign-off ended SIGNOFF
-OPEN with equiv undecided (run record "Release 1.1"). The patch that the
-project now builds also takes the ways' parity and address cones in the
-structure of the resynthesized netlist, placed by global placement (1,888
-start gates removed, 3,358 reconnected in their sites, 21 start cells moved by
-its repair before routing and 17 moved or removed by its two timing rounds).
-It routes clean, and the frozen check passed on it (pins, pin order, outline,
-placement with those exceptions, clock tree), so pins, pin order, outline and
-macro placement stay release 1.0's; its layout misses setup at func SS by
-14.9 ps (run record "Release 1.1, the error-log ECO", section "Sign-off of the
-placed patch"), and its scan chains and views are not yet rebuilt.
-The other figures in these notes were measured on release 1.0's layout.
-Release 1.1's layout is not signed off, and the chip should be built around
-release 1.0 until it is.
+The change is an ECO that keeps the pins, the pin order, the outline, the
+placement and the clock tree of its start layout, so sections 1.1 to 1.3 hold
+for both releases, and ``make handoff`` stops when the macro placement of the
+database differs from ``flow/macro_placement.tsv``. From commit c717ca2 on, the
+start is release 1.0.1's layout after its second timing round. The patch on
+that start is being built and has no sign-off yet.
+
+The release 1.1 figures in these notes (scan chains, views) are those of the
+patch of commit b60f25c on release 1.0's layout, the earlier start. That patch
+removed 195 gates of the read data multiplexer and added 524 cells, 98 of them
+flops on the clock trees, and its timing round added 179 cells, resized 4 and
+moved one flop of the lookup pipeline by one site. Its sign-off passed the
+frozen check and ended SIGNOFF OPEN with equiv undecided (run record "Release
+1.1"). A later patch on the same layout also took the ways' parity and address
+cones in the structure of the resynthesized netlist, placed by global placement
+(1,888 start gates removed, 3,358 reconnected in their sites, 21 start cells
+moved by its repair before routing and 17 moved or removed by its two timing
+rounds). It routed clean and passed the frozen check with those exceptions, but
+missed setup at func SS by 14.9 ps (run record "Release 1.1, the error-log ECO",
+section "Sign-off of the placed patch"), and its scan chains and views were not
+rebuilt. Release 1.1 is not signed off, and the chip should be built around
+release 1.0.1 until it is.
 
 2 Clocks
 ========
@@ -156,36 +157,37 @@ and command ports are timed against ``clk``.
 2.1 Insertion delay
 -------------------
 
-The block balances its ``axi_clk`` tree to the insertion delay of its ``clk`` tree
-at the registers that cross. The insertion delays of run closure are listed
-below. The mean register arrival is sign-off's own figure, from which the port
-budgets of section 4 count. The earliest and latest clock pins, of registers and
-macros together, come from ``tests/targets/check_targets.py`` without derates,
-which measures at SS and FF only. The port register spread is the largest distance
-of a register on a port path from the mean, as sign-off measures it.
+The block balances its ``axi_clk`` tree to the insertion delay of its ``clk``
+tree at the registers that cross. The insertion delays of run release-1.0.1 are
+listed below. The mean register arrival is sign-off's own figure, from which the
+port budgets of section 4 count. The earliest and latest clock pins, of
+registers and macros together, come from ``tests/targets/check_targets.py``
+without derates, which measures at SS and FF only. The port register spread is
+the largest distance of a register on a port path from the mean, as sign-off
+measures it.
 
 ===========  ======  =============  ================  =============
 Clock        Corner  Mean register  Earliest, latest  Port register
                      arrival (ps)   clock pin (ps)    spread (ps)
 ===========  ======  =============  ================  =============
-``clk``      SS      239.8          217.3, 283.7      21.6
-``clk``      TT      178.8          not measured      25.2
-``clk``      FF      145.1          126.8, 181.0      29.8
-``axi_clk``  SS      234.9          231.8, 249.0      8.5
-``axi_clk``  TT      176.2          not measured      6.8
-``axi_clk``  FF      143.3          140.1, 152.2      5.8
+``clk``      SS      246.8          222.5, 293.4      28.3
+``clk``      TT      184.5          not measured      26.5
+``clk``      FF      149.9          129.9, 189.5      26.3
+``axi_clk``  SS      236.4          230.9, 259.0      10.9
+``axi_clk``  TT      177.2          not measured      8.3
+``axi_clk``  FF      144.0          139.5, 160.3      7.0
 ===========  ======  =============  ================  =============
 
 2.2 Offset between the clock pins
 ---------------------------------
 
-At the crossing registers the mean ``axi_clk`` arrival lies 8.2 ps before that of
-``clk`` at SS and 1.7 ps before it at FF (run closure). The specification,
+At the crossing registers the mean ``axi_clk`` arrival lies 3.9 ps before that of
+``clk`` at SS and 1.1 ps after it at FF (run release-1.0.1). The specification,
 section 12.4, holds this difference within 47 ps at SS and 17 ps at FF, the hold
 margin of a direct crossing path between two SDFHx1 flops. An offset that the chip
 leaves between the two clock pins adds to the difference. To stay within those
-limits, ``axi_clk`` may reach its pin at most 18.7 ps after ``clk`` and at most
-15.3 ps before it at FF, and at most 55.2 ps after and 38.8 ps before at SS.
+limits, ``axi_clk`` may reach its pin at most 15.9 ps after ``clk`` and at most
+18.1 ps before it at FF, and at most 50.9 ps after and 43.1 ps before at SS.
 
 The crossing paths lie inside the block, so the Liberty models of section 7 do
 not contain them. Their slack has not been reported apart from the other paths in
@@ -302,21 +304,23 @@ Ports                                  Clock        Input   Output
 ``scan_in[7]``, ``scan_out[7]``        ``axi_clk``  400     450
 =====================================  ===========  ======  ======
 
-The worst port slacks that sign-off reported in run closure are listed below.
-Sign-off reports output paths apart from the others but not input paths. The
-worst hold path of all endpoints starts at an input at SS and at FF alike, so it
-gives the worst input hold slack at both corners. The setup slack of the inputs is
-known only to be at least the worst of all endpoints, +6.0 ps at func SS on a path
-inside the block.
+The worst port slacks that sign-off reported in run release-1.0.1 are listed
+below. Sign-off reports output paths apart from the others but not input paths.
+Its timing tables give the worst path of each endpoint, and each input hold row
+is the worst endpoint whose worst path starts at an input. The worst hold path of
+all endpoints starts inside the block at both corners, at +19.1 ps at SS and
++5.4 ps at FF, and the hold slack of the inputs lies between that figure and the
+one listed. The setup slack of the inputs is known only to be at least the worst
+of all endpoints, +8.2 ps at func SS on a path inside the block.
 
-==================  ==========  ==========  ==============================================
+==================  ==========  ==========  =====================================================
 Check               Mode        Slack (ps)  Path
-==================  ==========  ==========  ==============================================
-Output setup        func SS     +156.3      ``s_axi_aresetn`` to ``s_axi_awready``
-Output hold         func FF     +43.7       ``u_tunnel.res_data[96]`` to ``res_data[96]``
-Hold, worst at SS   func SS     +9.5        ``cmd_data[64]`` to ``u_engine.command[64]``
-Hold, worst at FF   func FF     +1.96       ``lkup_desc[76]`` to ``u_hash.descriptor[76]``
-==================  ==========  ==========  ==============================================
+==================  ==========  ==========  =====================================================
+Output setup        func SS     +154.6      ``s_axi_aresetn`` to ``s_axi_awready``
+Output hold         func FF     +50.3       ``u_axi_regs.s_axi_rdata[16]`` to ``s_axi_rdata[16]``
+Input hold at SS    func SS     +21.5       ``scan_in[7]`` to ``u_axi_regs.ind_address[8]``
+Input hold at FF    func FF     +6.4        ``cmd_data[71]`` to ``u_engine.command[71]``
+==================  ==========  ==========  =====================================================
 
 The arcs of the Liberty models count from the block's clock pins with the
 insertion delay included, so a chip timed with them needs no clock latency of its
@@ -335,31 +339,32 @@ chip connects the ports as follows:
 * ``scan_in[7:0]`` on the west edge, above the macro row,
 * ``scan_out[7:0]`` on the east edge, beside the output registers.
 
-The chains of release 1.0 (run closure) and release 1.1 are listed below. The
-98 flops of the release 1.1 patch are stitched into the chain of their clock
-after the nearest chain flop. The SDFH flops have only a QN output, so each flop
+The chains of release 1.0.1 (run release-1.0.1) and of release 1.1 are listed
+below. The release 1.1 column is that of the patch of commit b60f25c on release
+1.0's layout, whose 98 new flops are stitched into the chain of their clock after
+the nearest chain flop. The SDFH flops have only a QN output, so each flop
 passes its bit on inverted, and a chain of odd length delivers its input
 inverted at ``scan_out``.
 
-=====  ===========  ===========  ================  ===========  ================
-Chain  Clock        Flops, 1.0   At ``scan_out``   Flops, 1.1   At ``scan_out``
-=====  ===========  ===========  ================  ===========  ================
-0      ``clk``      939          inverted          971          inverted
-1      ``clk``      939          inverted          962          as shifted in
-2      ``clk``      939          inverted          948          as shifted in
-3      ``clk``      939          inverted          939          inverted
-4      ``clk``      939          inverted          942          as shifted in
-5      ``clk``      939          inverted          949          inverted
-6      ``clk``      936          as shifted in     956          as shifted in
-7      ``axi_clk``  341          inverted          342          as shifted in
-=====  ===========  ===========  ================  ===========  ================
+=====  ===========  ============  ================  ===========  ================
+Chain  Clock        Flops, 1.0.1  At ``scan_out``   Flops, 1.1   At ``scan_out``
+=====  ===========  ============  ================  ===========  ================
+0      ``clk``      939           inverted          971          inverted
+1      ``clk``      939           inverted          962          as shifted in
+2      ``clk``      939           inverted          948          as shifted in
+3      ``clk``      939           inverted          939          inverted
+4      ``clk``      939           inverted          942          as shifted in
+5      ``clk``      939           inverted          949          inverted
+6      ``clk``      937           inverted          956          as shifted in
+7      ``axi_clk``  341           inverted          342          as shifted in
+=====  ===========  ============  ================  ===========  ================
 
-A full load takes 939 shift cycles in release 1.0 and 971 in release 1.1,
-within the specification's limit of 1,000 flops a chain. The chains are stitched again after the clock tree, and the chain
-list of that stitch names the flops of each chain in shift order. It is handed
-over as ``scan_chains.json`` with the views of section 7. The scan shift
-simulation passed through all eight chains of the netlist of run closure, in the
-order of that list.
+A full load takes 939 shift cycles in release 1.0.1 and 971 in that patch of
+release 1.1, within the specification's limit of 1,000 flops a chain. The chains
+are stitched again after the clock tree, and the chain list of that stitch names
+the flops of each chain in shift order. It is handed over as ``scan_chains.json``
+with the views of section 7. The scan shift simulation passed through all eight
+chains of the netlist of run release-1.0.1, in the order of that list.
 
 In shift both clock ports must carry the same 100 MHz test clock in phase, and
 every port has the shift budget of section 4. The clock gates pass the clock
@@ -377,10 +382,11 @@ table can be checked from AXI4-Lite with indirect reads and error injection.
 6 Power and IR drop
 ===================
 
-The block has one supply pair, VDD and VSS. Its supply pins are the straps of the
-M8 and M9 mesh, which carry power only, and the LEF abstract of section 7 gives
-the straps of both layers as the pins of VDD and VSS. The straps of run closure
-are listed below. Each is 1.6 um wide, at a pitch of 10.8 um on each net.
+The block has one supply pair, VDD and VSS. Its supply pins are the straps of
+the M8 and M9 mesh, which carry power only, and the LEF abstract of section 7
+gives the straps of both layers as the pins of VDD and VSS. The straps of run
+release-1.0.1 are listed below. Each is 1.6 um wide, at a pitch of 10.8 um on
+each net.
 
 =====  =====  ==========  ======  =====================  ========================
 Net    Layer  Direction   Straps  Centres (um)           Extent (um)
@@ -413,17 +419,17 @@ The block's drop figures hold for feeds at these points only.
 6.2 Drop and the chip's share
 -----------------------------
 
-The static drop of run closure is listed below against the specification's
+The static drop of run release-1.0.1 is listed below against the specification's
 limit of 3% on each rail. The run is at TT (0.7 V) with the activity of the
 workload run, which draws 40.0 mW, of which 25.5 mW is the macros' own Liberty
-power, 4.8 mW the clock network and 1.2 mW leakage.
+power, 4.7 mW the clock network and 1.2 mW leakage.
 
-=====  ================  =============  ===========================================================
+=====  ================  =============  ================================================
 Rail   Drop              Limit          Worst instance
-=====  ================  =============  ===========================================================
-VDD    1.05% (7.37 mV)   3% (21 mV)     ``clkbuf_0_g_way[5].u_way.read_clock`` at (142.0, 70.5) um
-VSS    1.41% (9.89 mV)   3% (21 mV)     ``macro_clock_buffer_0`` at (20.4, 2.7) um
-=====  ================  =============  ===========================================================
+=====  ================  =============  ================================================
+VDD    1.02% (7.15 mV)   3% (21 mV)     ``clkbuf_leaf_56_clk_regs`` at (142.0, 50.5) um
+VSS    1.41% (9.87 mV)   3% (21 mV)     ``macro_clock_buffer_0`` at (20.4, 2.7) um
+=====  ================  =============  ================================================
 
 The drop is counted from the feed points to the cells and macros. The drop of
 the chip's package, bumps and grid up to the feed points adds to it, so the chip's
@@ -432,8 +438,8 @@ and give the chip's own drop the rest. The chip's drop at these feed points has
 not been measured.
 
 The IR run takes the macro power from the kit's Liberty alone. Each table macro
-draws 2.82 to 2.83 mW and the tunnel macro 2.87 mW in it (run closure), above
-the 2.5 mW and 1.5 mW of the specification, section 11, as
+draws 2.82 to 2.83 mW and the tunnel macro 2.86 mW in it (run release-1.0.1),
+above the 2.5 mW and 1.5 mW of the specification, section 11, as
 ``tests/targets/check_macro_power.py`` confirms.
 
 7 Hand-off views
@@ -451,9 +457,9 @@ for a stage given on the command line, whose verdict is then only written to
 the manifest. It also stops when an input is missing, when its modes differ
 from those of the sign-off configuration, and when the macro placement of the
 database differs from ``flow/macro_placement.tsv``. Release 1.0's views are
-built by ``make handoff`` in a clone of commit d1171ad. They are listed below
-with their sizes in bytes in run closure. Release 1.1 has the same views, with
-its sizes in the run record "Release 1.1".
+built by ``make handoff`` in a clone of commit d1171ad. The views are listed
+below with their sizes in bytes in run release-1.0.1. Release 1.1 has the same
+views, with its sizes in the run record "Release 1.1".
 
 .. list-table::
    :header-rows: 1
@@ -468,40 +474,40 @@ its sizes in the run record "Release 1.1".
      - ``atikokan_cat.gds``
      - layout of the block, with ``fakeram_256x128`` and ``fakeram_256x64`` as
        empty cells
-     - copy of ``build/flow/eco.gds``
-     - 60,280,922
+     - copy of ``build/flow/round.gds``
+     - 60,469,160
    * - LEF
      - ``atikokan_cat.lef``
      - abstract with the signal pins, obstructions on M1 to M7, and VDD and VSS
        pins on M8 and M9
      - ``flow/handoff/abstract.py``
-     - 756,587
+     - 770,562
    * - Liberty
      - ``atikokan_cat_SS.lib``, ``atikokan_cat_FF.lib``
      - timing model of mode func at each corner, with VDD and VSS as supply pins
      - ``flow/handoff/timing_model.tcl``, ``flow/handoff/liberty_supplies.py``
-     - 364,464 (SS), 363,394 (FF)
+     - 364,444 (SS), 363,364 (FF)
    * - Netlist
      - ``atikokan_cat.v``
      - final Verilog netlist with the scan chains
-     - copy of ``build/flow/eco.v``
-     - 4,496,991
+     - copy of ``build/flow/round.v``
+     - 4,503,118
    * - Supply netlist
      - ``atikokan_cat.pg.v``
      - the same netlist with VDD and VSS for LVS, without taps, decaps and fillers
      - ``flow/handoff/netlist.tcl``
-     - 5,524,983
+     - 5,535,040
    * - SPEF
      - ``atikokan_cat_SS.spef``, ``atikokan_cat_TT.spef``,
        ``atikokan_cat_FF.spef``
      - sign-off's own extraction of the layout
      - copy of build/signoff/atikokan_cat/parasitics/
-     - 67,974,363 each
+     - 68,315,938 each
    * - SDC
      - ``atikokan_cat_func.sdc``, ``atikokan_cat_shift.sdc``
      - constraints of each mode as sign-off reads them
      - ``flow/handoff/constraints.tcl``
-     - 225,548 (func), 222,371 (shift)
+     - 212,210 (func), 221,451 (shift)
    * - Pin order
      - ``pins.cfg``
      - the team's pin order file, one line per port or bus with edge and span
@@ -523,13 +529,13 @@ its sizes in the run record "Release 1.1".
        section 5
      - copy of ``build/flow/scan_chains_cts.json``, the stitch after the clock
        tree
-     - 331,526
+     - 331,553
    * - Manifest
      - ``MANIFEST.tsv``
      - commit, tree state and stage, and the size, sha256 and build command of
        each view
      - ``flow/handoff/manifest.py``
-     - 14,713
+     - 11,674
 
 After the views are built, ``tests/check_views.py`` holds them to each other. It
 compares the ports of the LEF, both Liberty models, the pin order and the supply
@@ -540,21 +546,21 @@ that each SDC names in the netlist. A missing or unreadable view fails the check
 The manifest records a tree with changed files as dirty, and it warns when the
 stage's stamp differs from the hash of the commit's own inputs.
 
-In run closure the views were built from the ECO stage of commit cf14f1f, and
-``tests/check_views.py`` passed all 13 of its checks. The stage's stamp equals
-the hash of the commit's inputs. The manifest records the tree as dirty with one
-changed file, ``runs/signoff.csv``, to which sign-off's ``--record`` had written
-the run's figures. That file is no input of the flow.
+In run release-1.0.1 the views were built from stage round, the layout after the
+second timing round, at commit 8443eff, and ``tests/check_views.py`` passed all
+13 of its checks. The manifest records the tree as clean and the stage's stamp as
+equal to the hash of the commit's inputs, and it carries the verdict SIGNOFF PASS
+of ``build/flow/round.odb``.
 
 7.1 Layout and abstract
 -----------------------
 
 The kit has no layout for ``fakeram_256x128`` and ``fakeram_256x64``, so the GDS
 holds both as empty cells, and the chip must merge the SRAM layouts into those
-cells. Sign-off took the SRAMs as black boxes with their LEF pins. Its DRC ran on
-72 of the die's 360 windows and its LVS traced the metal and vias to the cells'
-pins (run closure), so the other windows, the SRAM interiors and the devices
-have not been checked.
+cells. Sign-off took the SRAMs as black boxes with their LEF pins. Its DRC ran
+on 72 of the die's 360 windows and its LVS traced the metal and vias to the
+cells' pins (run release-1.0.1), so the other windows, the SRAM interiors and
+the devices have not been checked.
 
 The LEF keeps the obstructions that ``write_abstract_lef`` draws from the block's
 own shapes on M1 to M7 and on the threshold-voltage layers. They do not cover each
@@ -610,9 +616,9 @@ Figure                           Value
 ===============================  ======================================
 Macro clock to read data         218 ps, 240 ps derated
 Macro setup and hold             50 ps each
-Macro power in the IR run        2.82 to 2.87 mW (run closure)
-Power of the workload at TT      40.0 mW (run closure)
-Static drop, VDD and VSS         1.05%, 1.41% (run closure)
+Macro power in the IR run        2.82 to 2.86 mW (run release-1.0.1)
+Power of the workload at TT      40.0 mW (run release-1.0.1)
+Static drop, VDD and VSS         1.02%, 1.41% (run release-1.0.1)
 ===============================  ======================================
 
 The slack of every path into or out of a macro rests on the same view.
@@ -621,7 +627,8 @@ The figures listed below have not been measured in any run:
 
 * the slack of the crossing paths between ``clk`` and ``axi_clk`` apart from the
   other paths, and with it any offset between the clock pins beyond section 2.2,
-* the setup slack of input paths apart from the other endpoints,
+* the setup and hold slack of input paths apart from the other endpoints,
+  of which section 4 gives bounds,
 * the timing of the change of ``scan_en`` between shift and capture,
 * the clock pin spread at TT,
 * the drop of the chip's package and grid at the block's feed points,
