@@ -30,6 +30,7 @@ restructure-repaired    placement   +8.2      0         n/a        0         n/a
 restructure-global      placement   +6.3      0         n/a        0         n/a       not recorded    not recorded
 restructure-round2      GDS, patch  -14.9     -86.9     +9.2       0         pass      not recorded    not recorded
 release-1.0.1-first     GDS, round  +0.6      0         +5.6       0         0         5,719.1         34,688
+release-1.0.1           GDS, round  +8.2      0         +5.4       0         0         5,695.9         34,387
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -79,4 +80,6 @@ cells and 5,676.9 um2 for release 1.0.
 The row release-1.0.1-first is the first run of release 1.0.1, release 1.0's
 RTL with the table-clear mend built anew, after its ECO stage and a second
 timing round, in its whole sign-off run, which failed only the die-area goal
-(run record release-1.0.1.rst).
+(run record release-1.0.1.rst). The row release-1.0.1 is the third run, with
+the outline held and the SRAM clock pins hung on nets that drive flops, whose
+whole sign-off run ended SIGNOFF PASS (same record).

@@ -11,8 +11,9 @@ the sequencer's busy output, so ``cmd_ready`` stays 0 and ``STATUS[0]`` stays 1
 until the last clear has ended. The bench cases of row B-3 fail on release
 1.0's ``cat_clear.sv`` and pass on the mended one.
 
-This record is of the first run, which missed two targets, and of the start of
-the third. Release 1.0.1 has no SIGNOFF PASS yet.
+The first run missed the die-area goal and the ``clk`` skew target. The third
+run, with both causes fixed, ended SIGNOFF PASS and passed the project's own
+checks.
 
 First run
 ---------
@@ -155,14 +156,92 @@ The third run (``make round THREADS=8`` at commit 582c594) went on from the
 tree stage. Global routing had no overflow, and its repair met setup at
 +0.78 ps and hold at the 10 ps margin with 175 buffers. Detailed routing went
 from 14,775 violations after its first pass to 0 after the eighth, with
-355,846 um of wire, in 4,387 s, and the finish stage followed. Its ECO stage,
-second timing round and sign-off had not run when this record was written.
+355,846 um of wire, in 4,387 s, and the finish stage followed. The ECO stage,
+the second round and the sign-off ran at commit 9e9eda0, whose stage inputs
+hash the same (every stage before them was reported up to date)::
 
-Open
-----
+    make round THREADS=8
+    make signoff-1.0.1 RECORD=--record THREADS=8
 
-* Release 1.0.1 has no SIGNOFF PASS. The second run, with the held outline,
-  must be taken through sign-off, the target, scan shift and four-state reset
-  checks, the hand-off and ``signoff run --release``.
-* The setup margin at func SS of the first run was 0.6 ps, and the third run's
-  is not yet known.
+On sign-off's parasitics of the finished block, the ECO stage read setup at SS
+-16.4 ps on 47 endpoints and hold at FF +0.6 ps. It added 8 cells (4 of them
+hold buffers), resized 10 and routed to 0 violations in 2,152 s, and its own
+extraction then read -2.9 ps on 3 endpoints, index_e5 of the lookup pipeline
+into window entries 1 and 2 again. The second round read the same -2.9 ps on
+the ECO layout's sign-off parasitics and ended as below::
+
+    1. Input at SS (flow mode, eco.odb, SS.spef, SPEF first)
+      WC           -2.9       -6.2      3        9.6        0.0      0
+    2. Input at FF (flow mode, eco.odb, FF.spef, SPEF first)
+      BC          208.2        0.0      0        3.4        0.0      0
+    Placement and routing
+      Cells: 5 added, 0 removed, 3 resized (2 of them in the same layout), 0 moved
+    7. Result at SS, extracted (flow mode, 6_1_fill.odb, 6_1_fill.spef, SPEF first)
+      WC            8.2        0.0      0       19.1        0.0      0
+    8. Result at FF, extracted
+      BC          207.8        0.0      0        5.4        0.0      0
+
+The round took 2,140 s. Its sign-off run took about 2,900 s and ended::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS atikokan_cat: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its bench ran the testbench with the cases of row B-3 inside test=clear. The
+target check, the macro power check, the scan shift simulation and the
+four-state reset check then passed, as did the three tests marked
+signoff_stage::
+
+    clk skew at SS                  70.9 ps (6580 clock pins)       <= 100 ps     pass
+    clk SRAM clock offset at SS     +6.8 to +38.5 ps (9 macros)     recorded      info
+    clk skew at FF                  59.6 ps (6580 clock pins)       <= 100 ps     pass
+    axi_clk to clk at crossings at SS  -3.9 ps (280 and 475 registers)  within +/- 47 ps  pass
+    TARGETS PASS (30 s)
+    MACRO POWER PASS
+    SCAN SHIFT PASS (58 s)
+    XCHECK PASS
+
+The figures of the three runs are listed below.
+
+==========================  ====================  ====================  ====================
+Figure                      Release 1.0           First run             Third run
+==========================  ====================  ====================  ====================
+Verdict                     SIGNOFF PASS          SIGNOFF FAIL          SIGNOFF PASS
+Die (um)                    233.766 x 146.070     233.928 x 146.070     233.766 x 146.070
+Setup, func SS (ps)         +6.0                  +0.6                  +8.2
+Hold, func FF (ps)          +2.0                  +5.6                  +5.4
+clk skew, SS and FF (ps)    66.5, 54.2            119.3, 83.3           70.9, 59.6
+SRAM offset at SS (ps)      -5.7 to +35.7         -89.9 to +29.1        +6.8 to +38.5
+Placed cells                34,256                34,688                34,387
+Cell area (um2)             5,677.0               5,719.1               5,695.9
+Wire (um)                   352,189               352,606               355,831
+Power at TT (mW)            40.0                  40.0                  40.0
+Static drop, VSS            1.41%                 1.41%                 1.41%
+==========================  ====================  ====================  ====================
+
+.. image:: pictures/release-1.0.1.png
+
+The picture (``make picture STAGE=round``) shows the signed-off layout. The
+macro row, the tunnel macro and the logic band stand where they stood in
+release 1.0.
+
+The worst hold path at FF now ends at the tunnel macro's address
+(``u_select.fields_e6[8]`` to ``u_tunnel.u_sram.u_macro/addr_in[6]``), so it
+rests on the macro's typical-only view and is an estimate. The worst setup
+path at SS runs from the window state into the bank port's write enable.
+
+Hand-off and release run
+------------------------
+
+``make handoff THREADS=4`` at commit 8443eff built the 15 views of stage round
+with SIGNOFF PASS of build/flow/round.odb in the manifest, a clean tree and the
+stage stamp equal to the hash of the commit's inputs, and the view check passed
+13 of 13.
+
+Not run
+-------
+
+* The stages were built across two sessions on one build folder, so
+  ``make signoff-1.0.1`` has not yet run from a fresh clone in one go. Each
+  stage's hash covers the content of its inputs, and every stage was up to date
+  at commit 9e9eda0.
