@@ -238,6 +238,12 @@ with SIGNOFF PASS of build/flow/round.odb in the manifest, a clean tree and the
 stage stamp equal to the hash of the commit's inputs, and the view check passed
 13 of 13.
 
+``signoff run signoff/atikokan_cat.toml --release -j 8`` then ran on the same
+build and tree::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS atikokan_cat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
