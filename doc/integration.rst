@@ -118,8 +118,10 @@ The change is an ECO that keeps the pins, the pin order, the outline, the
 placement and the clock tree of its start layout, so sections 1.1 to 1.3 hold
 for both releases, and ``make handoff`` stops when the macro placement of the
 database differs from ``flow/macro_placement.tsv``. From commit c717ca2 on, the
-start is release 1.0.1's layout after its second timing round. The patch on
-that start is being built and has no sign-off yet.
+start is release 1.0.1's layout after its second timing round. On that start
+the patch routes clean and passes the frozen check and equiv, but misses setup
+at func SS by 11.3 ps after two timing rounds (run record "Release 1.1, the
+error-log ECO", section "Patch of release 1.0.1's layout").
 
 The release 1.1 figures in these notes (scan chains, views) are those of the
 patch of commit b60f25c on release 1.0's layout, the earlier start. That patch

@@ -192,10 +192,8 @@ patch-parasitics: patch-route
 # index_e5 path; a margin of 8 ps repairs that path too.
 PATCH_SETUP_MARGIN ?= 8
 
-# The rounds keep every flop's size. A round that upsized the window state
-# flops also moved them, and their high-fanout nets, timed on placement
-# estimates, read 15 to 20 % low: -35.9 ps of setup at SS after its route,
-# against -8.6 ps for a round on the same patch that kept the flops' sizes.
+# The rounds keep every flop's size, because a round that upsized the window
+# state flops also moved them, which lengthened their high-fanout nets.
 PATCH_DONT_USE := $(LAYOUT_DONT_USE) SDFH*
 
 PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
@@ -203,13 +201,12 @@ PATCH_TIMING_VARS := TIMING_VARIANT=patch_timing \
     TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
     LAYOUT_DONT_USE="$(PATCH_DONT_USE)"
 
-# The round times the nets that it changes on placement estimates, and their
-# routes can take more: on the patch that copies the parity cones, the first
-# round read +8.6 ps of setup at SS before its route and -35.9 ps after it
-# (the bank port's address paths, in the copied cones). A second round on
-# the first one's layout, with that layout's own sign-off parasitics, repairs
-# what the route took. timing.mk names its stamp 'timing', so each round
-# keeps its stamp in a folder of its own.
+# The round times the nets that it changes on placement estimates, which
+# read the long nets of the copied bank port address cones at about half
+# their routed capacitance, so the first round misses setup at SS after its
+# route. A second round on the first one's layout, with that layout's own
+# sign-off parasitics, repairs what the route took. timing.mk names its stamp
+# 'timing', so each round keeps its stamp in a folder of its own.
 PATCH_TIMING_VARS_ROUND2 := TIMING_VARIANT=patch_timing2 \
     TIMING_INPUT_ODB=$(abspath $(PATCH_ROUND1).odb) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
     TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS_ROUND1)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \

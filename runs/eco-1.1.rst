@@ -747,6 +747,58 @@ proof.
 
 The picture above shows the layout of that first run.
 
+Patch of release 1.0.1's layout
+-------------------------------
+
+From commit c717ca2 on, the start is release 1.0.1's signed-off layout after
+its second timing round, and from commit 832d6ef on the rounds keep every
+flop's size. ``make patch-timing THREADS=6`` ran on that start at commit
+8443eff. The copy and its repair before routing gave the lines below::
+
+    cells created        3120 (98 flops, 3022 gates; 6410 gates copied)
+    gates reconnected    3388 dead start gates took over copied gates within 2.0 um of their global place
+    start cells removed  1726
+    Setup at SS after repair: WNS 8.0 ps, TNS 0.0 ps, 0 endpoints
+    Cells: 184 added, 113 resized, 17 patch cells moved, 17 start cells moved
+
+Detailed routing went from 14,065 violations to 0 in nine passes (4,145 s).
+The stages and their slacks on each layout's own sign-off parasitics are
+listed below (SS setup, FF hold, in ps).
+
+==========================  ===========  ==========  ======================  ========
+Layout                      Setup at SS  Hold at FF  Cells                   Time (s)
+==========================  ===========  ==========  ======================  ========
+Routed patch                -75.0 (424)  -31.2       as above                4,145
+First round, its checks     +8.8         +10.0       279 added, 80 resized,  3,076
+                                                     19 moved
+First round, routed         -68.0 (129)  +8.3
+Second round, its checks    +8.8         +10.0       30 added, 17 resized,   2,867
+                                                     5 moved
+Second round, routed        -11.3 (8)    +9.5
+==========================  ===========  ==========  ======================  ========
+
+A sign-off run of the frozen, equiv, electrical, clocks and slack checks on
+the second round's layout (``--only``, with the frozen table generated again
+by ``make patch-moved-cells`` and ``make patch-frozen-table``) gave::
+
+    PASS  frozen       6 of 6 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 78 s
+    FAIL  slack        35 of 36 items passed, 134 s
+            fail setup/func/SS: -0.01128 ns (at least 0), u_engine.u_window.state[32]$_SDFF_PP0_/QN to u_bank_port.address1[4]$_DFF_P_/D; 8 of 15250 endpoints miss, by 0.05376 ns in all
+    PASS  clocks       16 of 16 items passed, 351 s
+
+Every failing endpoint is a bank port address, fed by the window state through
+the copied address cones. The first round's worst path
+(``u_engine.u_window.first[54]`` to ``u_bank_port.address1[4]``) read
+-68.0 ps on the extracted layout and +63.6 ps with every net on placement
+estimates. The estimates put the flop's output net at 8.3 fF, against 17.1 fF
+extracted, and the inverter after it at 5.9 fF, against 10.5 fF. A round
+times only the nets that it changes on estimates, but those are the long nets
+of the copied cones, so each round's route takes back part of what its checks
+found. Keeping the flop sizes did not help here. The first round missed by
+68.0 ps on this start, against 35.9 ps for the round that could resize flops
+on release 1.0's layout.
+
 Open
 ----
 
@@ -758,31 +810,24 @@ Open
   the pending row 'tool:' was removed: the fault lay in the layout's
   structure, not in the command. ``make patch-points``, which stood in for
   equiv, is no longer part of ``make signoff``.
-* That layout misses setup at func SS by 14.9 ps (13 endpoints of the bank
-  port, from the window state flops), after two timing rounds whose setup
-  checks read +8.6 ps: the nets that a round changes are timed on placement
-  estimates, which read the crowded high-fanout nets of the upsized and moved
-  state flops 15 to 20 % low. A first round that may not resize flops (a
-  scratch run of ``make timing`` on the routed patch of commit 7868693 with
-  SDFH* added to ``LAYOUT_DONT_USE``, its stamp kept apart, not committed)
-  added 296 cells, resized 121 and moved 14; its setup check read +8.3 ps and
-  its fresh extraction -8.6 ps at SS on 2 endpoints
-  (``u_engine.u_window.state[21]`` to ``u_bank_port.write_enable[0]``; TNS
-  -13.4 ps), against -35.9 ps for the first round that resized the flops,
-  with hold at FF +3.8 ps (``u_bank_port.data_e1[33]`` into a way macro's
-  ``wd_in``), in 3,323 s. A second round after it, a larger setup margin,
-  and keeping the start flops' sizes in the rounds are the next runs.
+* The patch of release 1.0.1's layout misses setup at func SS by 11.3 ps
+  after two rounds (section "Patch of release 1.0.1's layout"), since the
+  rounds time the nets that they change on placement estimates that read the
+  copied address cones' long nets at about half their routed capacitance. On
+  release 1.0's layout the same patch missed by 14.9 ps. A round whose changed
+  nets are timed on routed or global-route parasitics before its detailed
+  route, or a third round, is the next run.
 * The whole sign-off run with ``--record`` (with gatesim, bench, coverage and
   mutants on this layout), ``make handoff`` and ``signoff run --release``
   remain to be run on a layout that meets setup, and with them the scan chain
   lengths and worst new paths of this patch.
-* The frozen table of the current patch names 1,888 removed gates, 21 start
-  cells that the repair before routing upsized and moved, and 17 start cells
-  that the rounds moved or removed, one by one. The removed gates are the
-  parity cones of release 1.0 that the resynthesized structure replaces; a
-  shorter list would need a patch that keeps those trees, which equiv could
-  not prove.
-* The 3,358 start gates that copied gates took over keep their sites and
+* The frozen table, generated on the patch of release 1.0.1's layout, names
+  1,726 removed gates, 17 start cells that the repair before routing upsized
+  and moved, and 17 start cells that the rounds moved, one by one. The removed
+  gates are the start's parity cones that the resynthesized structure
+  replaces. A shorter list would need a patch that keeps those trees, which
+  equiv could not prove.
+* The 3,388 start gates that copied gates took over keep their sites and
   sizes but not their connections. The frozen check allows that (it keeps
   placement, not the netlist), and the record says it here.
 * Six mutants change no port value (section "Mutants"). The default draw of

@@ -31,6 +31,7 @@ restructure-global      placement   +6.3      0         n/a        0         n/a
 restructure-round2      GDS, patch  -14.9     -86.9     +9.2       0         pass      not recorded    not recorded
 release-1.0.1-first     GDS, round  +0.6      0         +5.6       0         0         5,719.1         34,688
 release-1.0.1           GDS, round  +8.2      0         +5.4       0         0         5,695.9         34,387
+release-1.1-on-1.0.1    GDS, patch  -11.3     -53.8     +9.5       0         not run   not recorded    not recorded
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -82,4 +83,7 @@ RTL with the table-clear mend built anew, after its ECO stage and a second
 timing round, in its whole sign-off run, which failed only the die-area goal
 (run record release-1.0.1.rst). The row release-1.0.1 is the third run, with
 the outline held and the SRAM clock pins hung on nets that drive flops, whose
-whole sign-off run ended SIGNOFF PASS (same record).
+whole sign-off run ended SIGNOFF PASS (same record). The row release-1.1-on-1.0.1 is release
+1.1's patch on that layout after its two timing rounds, in a sign-off run of
+the frozen, equiv, electrical, clocks and slack checks (run record eco-1.1.rst,
+section "Patch of release 1.0.1's layout").
