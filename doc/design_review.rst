@@ -29,7 +29,7 @@ that time. The findings, their fixes and the runs that cover them are listed bel
      - medium
      - The project's own overwriting models of both macros are used in every
        simulation and named as the macro models for sign-off.
-     - bench runs test=smoke and test=roam_burst, four-state reset simulation
+     - bench runs test=smoke and test=roam, four-state reset simulation
        (Icarus)
    * - DR-2
      - A re-role or age must rewrite the whole entry, but only the hit and empty
@@ -40,7 +40,7 @@ that time. The findings, their fixes and the runs that cover them are listed bel
      - Each channel passes on the selected way's data bits with its flags. The
        window holds the 120 data bits, and the check bits are encoded on the
        write path.
-     - bench run test=roam_burst, setup timing of E5 to E6 at sign-off
+     - bench run test=roam, setup timing of E5 to E6 at sign-off
    * - DR-3
      - An injected flip applied to the committed word is forwarded uncorrected.
        Lookups before the write leave with the flipped tunnel and no error
