@@ -177,9 +177,12 @@ include $(PROJECT_ROOT)/eco/timing.mk
 PATCH_PARASITICS := $(BUILD)/signoff/patch-input/parasitics
 PATCH_ROUND1     := $(PATCH_DIR)/round1
 PATCH_PARASITICS_ROUND1 := $(BUILD)/signoff/patch-round1/parasitics
+PATCH_ROUND2     := $(PATCH_DIR)/round2
+PATCH_PARASITICS_ROUND2 := $(BUILD)/signoff/patch-round2/parasitics
 PATCH_FINAL      := $(PATCH_DIR)/final
 
-.PHONY: patch-parasitics patch-round1 patch-parasitics-round1 patch-timing patch-timing-hash timing-hash
+.PHONY: patch-parasitics patch-round1 patch-parasitics-round1 patch-round2 patch-parasitics-round2 \
+        patch-timing patch-timing-hash timing-hash
 
 patch-parasitics: patch-route
 	$(call run_stage,patch-parasitics,$(PATCH_ROUTE_HASH),\
@@ -223,16 +226,37 @@ patch-parasitics-round1: patch-round1
 	    $(PATCH_SIGNOFF) -D layout=round1 --only parasitics --out $(BUILD)/signoff/patch-round1,\
 	    test -s $(PATCH_PARASITICS_ROUND1)/SS.spef && test -s $(PATCH_PARASITICS_ROUND1)/FF.spef)
 
-patch-timing: patch-parasitics-round1
+patch-round2: patch-parasitics-round1
 	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS_ROUND2)
-	cp $(FLOW_WORK)/patch_timing2.odb $(PATCH_FINAL).odb
-	cp $(FLOW_WORK)/patch_timing2.gds $(PATCH_FINAL).gds
-	cp $(FLOW_WORK)/patch_timing2.v $(PATCH_FINAL).v
+	cp $(FLOW_WORK)/patch_timing2.odb $(PATCH_ROUND2).odb
+	cp $(FLOW_WORK)/patch_timing2.gds $(PATCH_ROUND2).gds
+	cp $(FLOW_WORK)/patch_timing2.v $(PATCH_ROUND2).v
+
+patch-parasitics-round2: patch-round2
+	$(call run_stage,patch-parasitics-round2,$(call content_hash,$(PATCH_ROUND2).odb,$(PATCH_ROUTE_HASH)),\
+	    $(PATCH_SIGNOFF) -D layout=round2 --only parasitics --out $(BUILD)/signoff/patch-round2,\
+	    test -s $(PATCH_PARASITICS_ROUND2)/SS.spef && test -s $(PATCH_PARASITICS_ROUND2)/FF.spef)
+
+# The second round met setup on its estimates and read -11.3 ps at SS after
+# its route, and two more rounds of the same kind reached -3.0 and -2.3 ps:
+# each change of a long net took back most of what the estimates gave it.
+# The third round is the timing round of eco/fitted, whose sessions give the
+# changed nets wire resistance and capacitance fitted to sign-off's SPEF.
+PATCH_TIMING_VARS_ROUND3 := TIMING_DIRECTORY=$(PROJECT_ROOT)/eco/fitted TIMING_VARIANT=patch_timing3 \
+    TIMING_INPUT_ODB=$(abspath $(PATCH_ROUND2).odb) TIMING_INPUT_SDC=$(abspath $(PATCH_START)/6_final.sdc) \
+    TIMING_PARASITICS=$(abspath $(PATCH_PARASITICS_ROUND2)) TIMING_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
+    LAYOUT_DONT_USE="$(PATCH_DONT_USE)" STAMPS=$(abspath $(PATCH_DIR))/stamps-round3
+
+patch-timing: patch-parasitics-round2
+	$(MAKE) --no-print-directory timing $(PATCH_TIMING_VARS_ROUND3)
+	cp $(FLOW_WORK)/patch_timing3.odb $(PATCH_FINAL).odb
+	cp $(FLOW_WORK)/patch_timing3.gds $(PATCH_FINAL).gds
+	cp $(FLOW_WORK)/patch_timing3.v $(PATCH_FINAL).v
 
 # The hash of the last round's inputs as they are now, for the hand-off
 # manifest
 patch-timing-hash:
-	@$(MAKE) -s --no-print-directory timing-hash $(PATCH_TIMING_VARS_ROUND2)
+	@$(MAKE) -s --no-print-directory timing-hash $(PATCH_TIMING_VARS_ROUND3)
 
 timing-hash:
 	@echo $(TIMING_HASH)
