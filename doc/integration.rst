@@ -119,25 +119,18 @@ placement and the clock tree of its start layout, so sections 1.1 to 1.3 hold
 for both releases, and ``make handoff`` stops when the macro placement of the
 database differs from ``flow/macro_placement.tsv``. From commit c717ca2 on, the
 start is release 1.0.1's layout after its second timing round. On that start
-the patch routes clean and passes the frozen check and equiv, but misses setup
-at func SS by 11.3 ps after two timing rounds (run record "Release 1.1, the
-error-log ECO", section "Patch of release 1.0.1's layout").
+the patch removed 1,726 start gates, and after three timing rounds the frozen
+check counts 3,635 cells added, 122 resized and 34 moved. Its whole sign-off
+run ended SIGNOFF PASS at commit d485df2 (setup +8.3 ps at func SS, hold
++10.1 ps at FF), and ``make handoff HANDOFF_STAGE=patch`` built its views at
+commit 91d1bbc (run records "Release 1.1, the error-log ECO", section
+"Sign-off of the third round's layout", and "Release 1.1").
 
-The release 1.1 figures in these notes (scan chains, views) are those of the
-patch of commit b60f25c on release 1.0's layout, the earlier start. That patch
-removed 195 gates of the read data multiplexer and added 524 cells, 98 of them
-flops on the clock trees, and its timing round added 179 cells, resized 4 and
-moved one flop of the lookup pipeline by one site. Its sign-off passed the
-frozen check and ended SIGNOFF OPEN with equiv undecided (run record "Release
-1.1"). A later patch on the same layout also took the ways' parity and address
-cones in the structure of the resynthesized netlist, placed by global placement
-(1,888 start gates removed, 3,358 reconnected in their sites, 21 start cells
-moved by its repair before routing and 17 moved or removed by its two timing
-rounds). It routed clean and passed the frozen check with those exceptions, but
-missed setup at func SS by 14.9 ps (run record "Release 1.1, the error-log ECO",
-section "Sign-off of the placed patch"), and its scan chains and views were not
-rebuilt. Release 1.1 is not signed off, and the chip should be built around
-release 1.0.1 until it is.
+The release 1.1 figures in these notes (scan chains, views) are those of that
+layout. Its release run (``signoff run --release``) and a build from a fresh
+clone have not been made, so the chip should be built around release 1.0.1
+until they are. The other figures of these notes are release 1.0.1's and were
+not measured again on release 1.1.
 
 2 Clocks
 ========
@@ -342,27 +335,26 @@ chip connects the ports as follows:
 * ``scan_out[7:0]`` on the east edge, beside the output registers.
 
 The chains of release 1.0.1 (run release-1.0.1) and of release 1.1 are listed
-below. The release 1.1 column is that of the patch of commit b60f25c on release
-1.0's layout, whose 98 new flops are stitched into the chain of their clock after
-the nearest chain flop. The SDFH flops have only a QN output, so each flop
+below. The release 1.1 column is that of the patch signed off at commit
+d485df2 on release 1.0.1's layout, whose 98 new flops are stitched into the
+chain of their clock after the nearest chain flop. The SDFH flops have only a QN output, so each flop
 passes its bit on inverted, and a chain of odd length delivers its input
 inverted at ``scan_out``.
 
 =====  ===========  ============  ================  ===========  ================
 Chain  Clock        Flops, 1.0.1  At ``scan_out``   Flops, 1.1   At ``scan_out``
 =====  ===========  ============  ================  ===========  ================
-0      ``clk``      939           inverted          971          inverted
-1      ``clk``      939           inverted          962          as shifted in
+0      ``clk``      939           inverted          978          as shifted in
+1      ``clk``      939           inverted          955          inverted
 2      ``clk``      939           inverted          948          as shifted in
 3      ``clk``      939           inverted          939          inverted
-4      ``clk``      939           inverted          942          as shifted in
-5      ``clk``      939           inverted          949          inverted
+4      ``clk``      939           inverted          940          as shifted in
+5      ``clk``      939           inverted          952          as shifted in
 6      ``clk``      937           inverted          956          as shifted in
 7      ``axi_clk``  341           inverted          342          as shifted in
 =====  ===========  ============  ================  ===========  ================
 
-A full load takes 939 shift cycles in release 1.0.1 and 971 in that patch of
-release 1.1, within the specification's limit of 1,000 flops a chain. The chains
+A full load takes 939 shift cycles in release 1.0.1 and 978 in release 1.1, within the specification's limit of 1,000 flops a chain. The chains
 are stitched again after the clock tree, and the chain list of that stitch names
 the flops of each chain in shift order. It is handed over as ``scan_chains.json``
 with the views of section 7. The scan shift simulation passed through all eight

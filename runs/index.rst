@@ -32,6 +32,7 @@ restructure-round2      GDS, patch  -14.9     -86.9     +9.2       0         pas
 release-1.0.1-first     GDS, round  +0.6      0         +5.6       0         0         5,719.1         34,688
 release-1.0.1           GDS, round  +8.2      0         +5.4       0         0         5,695.9         34,387
 release-1.1-on-1.0.1    GDS, patch  -11.3     -53.8     +9.5       0         not run   not recorded    not recorded
+release-1.1-fitted      GDS, patch  +8.3      0         +10.1      0         0         5,936.2         36,296
 ======================  ==========  ========  ========  =========  ========  ========  ==============  ============
 
 Cell counts of the early runs are in the records: 27,778 placed at depth 8,
@@ -86,4 +87,8 @@ the outline held and the SRAM clock pins hung on nets that drive flops, whose
 whole sign-off run ended SIGNOFF PASS (same record). The row release-1.1-on-1.0.1 is release
 1.1's patch on that layout after its two timing rounds, in a sign-off run of
 the frozen, equiv, electrical, clocks and slack checks (run record eco-1.1.rst,
-section "Patch of release 1.0.1's layout").
+section "Patch of release 1.0.1's layout"). The row release-1.1-fitted is the same
+patch after a third round whose changed nets take wire values fitted to
+sign-off's SPEF, in its whole sign-off run, SIGNOFF PASS with 29 checks passed
+(run record eco-1.1.rst, sections "Third round with fitted estimates" and
+"Sign-off of the third round's layout"; hand-off in release-1.1.rst).

@@ -1,6 +1,85 @@
 Release 1.1
 ===========
 
+This record holds the sign-off and hand-off of release 1.1 on release 1.0.1's
+layout (section "On release 1.0.1's layout"), and after it the release run of
+an earlier patch on release 1.0's layout, which ended SIGNOFF OPEN (sections
+"Earlier patch on release 1.0's layout" to "Open").
+
+On release 1.0.1's layout
+-------------------------
+
+The stages up to the second timing round ran with ``make patch-timing
+THREADS=6`` at commit 8443eff, and the third round (eco/fitted) with ``make
+patch-timing THREADS=8`` at commit d485df2, on one build folder (run record
+"Release 1.1, the error-log ECO", sections "Patch of release 1.0.1's layout"
+and "Third round with fitted estimates"). Then
+
+::
+
+    make signoff RECORD=--record THREADS=8
+
+at commit d485df2 found every stage up to date and ran the whole sign-off of
+signoff/atikokan_cat_eco.toml from 04:18 to 06:56 (2 h 38 min) and the
+project's own checks after it. It ended::
+
+    SIGNOFF PASS atikokan_cat_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+The checks, slacks per mode and corner and the own checks are listed in the
+run record "Release 1.1, the error-log ECO", section "Sign-off of the third
+round's layout"; the figures went to runs/signoff.csv under atikokan_cat_eco
+(commit 91d1bbc). ``make patch-new-paths THREADS=2`` on the same layout, in
+mode func, read the worst paths into, out of and through the cells that are
+new or reconnected (1,559 flops and 7,210 gates)::
+
+    group               check   WC (SS)   BC (FF)
+    into new flops      setup   +9.9      +217.0
+    into new flops      hold    +23.0     +10.3
+    out of new flops    setup   +9.3      +436.8
+    out of new flops    hold    +23.9     +10.3
+    through new gates   setup   +8.5      +232.8
+    through new gates   hold    +23.6     +10.5
+
+The worst setup path through new gates at SS runs from
+``u_engine.u_window.state[12]`` through new gates to
+``u_bank_port.write_enable[6]`` (+8.5 ps).
+
+``make handoff HANDOFF_STAGE=patch THREADS=4`` at commit 91d1bbc built the
+fifteen views from build/patch/final.odb and the parasitics of that sign-off
+run. The manifest records the commit, a clean tree, the SIGNOFF PASS of that
+database and the third round's stamp (8f79bd1564767de2) equal to the hash of
+the commit's inputs. The view check passed 13 of 13 checks (supply netlist
+with 36,305 instances, 489 signal bits, the 3,424 objects of each SDC). The
+views are listed below with their sizes in bytes.
+
+==================  ====================================  ==========
+View                File in build/handoff/                Bytes
+==================  ====================================  ==========
+GDS                 ``atikokan_cat.gds``                  64,911,764
+LEF                 ``atikokan_cat.lef``                  767,823
+Liberty, SS         ``atikokan_cat_SS.lib``               364,468
+Liberty, FF         ``atikokan_cat_FF.lib``               363,365
+Netlist             ``atikokan_cat.v``                    4,792,735
+Supply netlist      ``atikokan_cat.pg.v``                 5,881,927
+SPEF, SS, TT, FF    ``atikokan_cat_SS.spef`` and others   75,003,466 each
+SDC, func           ``atikokan_cat_func.sdc``             212,210
+SDC, shift          ``atikokan_cat_shift.sdc``            221,451
+Pin order           ``pins.cfg``                          2,871
+Kit set-up script   ``setup_kit.py``                      6,322
+Macro placement     ``macro_placement.tsv``               1,084
+Scan chains         ``scan_chains.json``                  370,262
+Manifest            ``MANIFEST.tsv``                      11,729
+==================  ====================================  ==========
+
+``signoff run signoff/atikokan_cat_eco.toml --release`` has not been run on
+this layout, and no single ``make signoff`` from a fresh clone with an empty
+build folder has built it. Until they are, release 1.0.1 stays the block that
+the chip is built around.
+
+Earlier patch on release 1.0's layout
+-------------------------------------
+
 This record is of the release run of the patch that kept release 1.0's parity
 trees (commit b60f25c). The patch that the project builds from commit 7868693
 on also copies those trees from the resynthesized netlist, places them by
